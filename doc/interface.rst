@@ -1,0 +1,248 @@
+Pika-RFC interface
+==================
+
+The block takes CIR fragments from the correlator on its west edge, streams the combined CIR and the first-path report east to the ranging processor, and is programmed through a request/acknowledge register port on its north edge. All west and east signals are synchronous to ``clk_core``, and the register port is synchronous to ``clk_cfg``. The arithmetic behind the data is in the block plan (``plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - edge
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     - south
+     - core clock, 943 ps
+   * - ``rst_core_n``
+     - in
+     - 1
+     - south
+     - core reset, active low, asynchronous assertion
+   * - ``clk_cfg``
+     - in
+     - 1
+     - north
+     - register port clock, 4 ns
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - north
+     - register port reset, active low, asynchronous assertion
+   * - ``cor_valid``, ``cor_ready``
+     - in, out
+     - 1, 1
+     - west
+     - tap handshake
+   * - ``cor_data``
+     - in
+     - 128
+     - west
+     - one tap index for four antennas; antenna a at [32a+31:32a], I in the low half
+   * - ``cor_first``
+     - in
+     - 1
+     - west
+     - first tap of a fragment; the header is valid with it
+   * - ``cor_frag``, ``cor_phase``, ``cor_drift``
+     - in
+     - 8, 16, 16
+     - west
+     - fragment number k, predicted phase P, predicted drift Dp
+   * - ``cir_valid``, ``cir_ready``
+     - out, in
+     - 1, 1
+     - east
+     - combined CIR handshake
+   * - ``cir_data``
+     - out
+     - 128
+     - east
+     - one combined tap for four antennas, same layout as ``cor_data``
+   * - ``cir_last``
+     - out
+     - 1
+     - east
+     - high with tap 511
+   * - ``fp_valid``, ``fp_ready``
+     - out, in
+     - 1, 1
+     - east
+     - first-path report handshake
+   * - ``fp_found``, ``fp_index``, ``fp_frac``
+     - out
+     - 1, 9, 8
+     - east
+     - first path found, tap index, fraction back from the index in 1/256 tap
+   * - ``cfg_req``, ``cfg_ack``
+     - in, out
+     - 1, 1
+     - north
+     - four-phase register handshake
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 6, 32
+     - north
+     - held while ``cfg_req`` is high
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - north
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - south
+     - scan shift enable and test mode, low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - south
+     - scan chains
+
+Correlator bus
+--------------
+
+A tap transfers in each ``clk_core`` cycle in which ``cor_valid`` and ``cor_ready`` are both high. A fragment is 512 transfers, tap 0 first, and ``cor_first`` and the header are high and valid with tap 0 only. The correlator must hold ``cor_data``, ``cor_first`` and the header while ``cor_valid`` is high and ``cor_ready`` low.
+
+``cor_ready`` is low in these cases:
+
+- while the core reset is asserted, and in the cycles before its synchronizer releases;
+- when the beat offered is tap 0 of a fragment k >= 1 of the running session and the combining pass of fragment k-1 has not started yet (pacing);
+- when the beat offered is tap 0 of a fragment 0 and the block is not idle (an earlier pass still writing back, the previous CIR still streaming, or the previous report not yet accepted).
+
+Once tap 0 of a fragment has been accepted, ``cor_ready`` stays high for its taps 1 to 511.
+
+A beat with ``cor_first`` high always starts a new fragment. If the previous fragment had fewer than 512 taps, it is discarded and the sticky ``FRAME`` bit is set, and its session becomes invalid. Beats with ``cor_first`` low that follow a complete fragment are accepted and discarded, and also set ``FRAME``. A fragment whose number is not the one expected (k = 0, or the number after the last one accepted, below N) is accepted, discarded and sets ``ORDER``, and its session becomes invalid until the next fragment 0. A fragment 0 always starts a new session, abandoning one that is incomplete. An invalid or abandoned session streams no CIR and gives no report.
+
+East interfaces
+---------------
+
+The CIR of a valid session streams after its final pass: 512 beats, tap 0 first, with ``cir_last`` on tap 511. ``cir_data``, ``cir_last`` and ``cir_valid`` hold while ``cir_ready`` is low. Backpressure may be held for any time, and the block then accepts no new fragment 0 until the stream has ended.
+
+The report of a valid session is one transfer, in the cycle where ``fp_valid`` and ``fp_ready`` are high. ``fp_found``, ``fp_index`` and ``fp_frac`` hold while ``fp_valid`` is high. The report is raised as soon as the detector has decided, which is before the CIR stream begins. The first-path position is ``fp_index`` - ``fp_frac`` / 256 taps. The report leaves at most 850 clk_core cycles after the final fragment's last tap was accepted, when ``fp_ready`` is high.
+
+The two east channels are independent, and either may be accepted first.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``clk_cfg``. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` held. The block completes the access in the core domain and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high. The host then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The host must not raise ``cfg_req`` again before ``cfg_ack`` is low.
+
+The port captures address, write flag and data into registers that have no reset, when it sees a new request while its synchronized acknowledge is low. These registers therefore stay stable through a ``clk_cfg`` reset until the core has finished with them, so an access is either done whole or not at all.
+
+Registers
+---------
+
+Addresses are word addresses on ``cfg_addr``. Unused addresses read as zero and ignore writes. Unused bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x00
+     - ``ID``
+     - [7:0] LANES, [15:8] version, [31:16] 0x5246
+     - RO
+     - 0x52460104
+     - lane count and version
+   * - 0x01
+     - ``LANE_MASK``
+     - [3:0]
+     - RW
+     - 0xF
+     - antennas combined; bit 0 always reads one
+   * - 0x02
+     - ``FRAG_COUNT``
+     - [7:0]
+     - RW
+     - 1
+     - fragments per session N; a write of 0 is ignored
+   * - 0x03
+     - ``EST_WINDOW``
+     - [8:0]
+     - RW
+     - 0
+     - estimator window start W; a write above 447 stores 447
+   * - 0x04
+     - ``EST_THRESHOLD``
+     - [31:0]
+     - RW
+     - 0
+     - least M(0) for which the estimate is applied
+   * - 0x05
+     - ``OUT_SHIFT``
+     - [4:0]
+     - RW
+     - 0
+     - output shift S; a write above 16 stores 16
+   * - 0x06
+     - ``NOISE_WINDOW``
+     - [8:0] start NS, [19:16] L
+     - RW
+     - 0x00050000
+     - noise window of 2^L taps; a write of L above 8 stores 8
+   * - 0x07
+     - ``SEARCH_WINDOW``
+     - [8:0] start SS, [24:16] end SE
+     - RW
+     - 0x01FF0000
+     - search window, inclusive
+   * - 0x08
+     - ``FP_FACTOR``
+     - [11:0]
+     - RW
+     - 0x040
+     - threshold factor F, unsigned 8.4
+   * - 0x09
+     - ``STATUS``
+     - [0] busy, [8] FIT_LIMIT, [9] ORDER, [10] FRAME
+     - RO, W1C
+     - 0
+     - busy while a session is running or its outputs are pending; sticky errors
+   * - 0x0A
+     - ``LAST_RESIDUAL``
+     - [15:0] residual phase, [24:16] delta
+     - RO
+     - 0
+     - last estimated fragment: angle of C(0) - P, and delta
+   * - 0x0B
+     - ``LAST_MAGNITUDE``
+     - [31:0]
+     - RO
+     - 0
+     - last estimated fragment: M(0)
+   * - 0x0C
+     - ``LAST_FP``
+     - [8:0] index, [23:16] fraction, [31] found
+     - RO
+     - 0
+     - last report
+
+Collisions and ordering
+-----------------------
+
+- A write to a configuration register during a session changes the register at once, and takes effect at the next fragment 0. A read returns the register, not the session's copy.
+- A status read while a sticky bit is being set returns the value before or after the set, either one. A write of one to a sticky bit in the same cycle as a new set leaves the bit set.
+- Fragment numbers out of order, repeated or missing make the session invalid, as above. A session that never receives its last fragment stays open until the next fragment 0 or a core reset.
+- N = 1 combines fragment 0 alone, with no estimate. N = 255 runs to the end with the running-sum scaling at 2 + ceil(log2 k).
+- Estimator taps outside 0 to 511 read as zero, so a window near either end of the fragment is legal. Interpolator taps outside 0 to 511 read as zero too.
+- A noise window that runs past tap 511 sums only the taps that exist and still divides by 2^L. A search tap is only tested once the noise window has ended, so a search window that starts inside the noise window starts in effect at its end. A search window with SE below SS tests no tap.
+- Backpressure on either east channel holds that channel only. A new fragment 0 waits until both have finished.
+
+Resets
+------
+
+- A core reset (``rst_core_n`` low) clears every core register to its reset value, abandons any session, and drops ``cor_ready``, ``cir_valid`` and ``fp_valid`` at once. The SRAM contents are kept but are no longer valid. A register access in progress waits, and completes after the core leaves reset.
+- A ``clk_cfg`` reset (``rst_cfg_n`` low) drops ``cfg_ack`` at once and withdraws the request level. If the core had already seen the request, it completes the access with the held payload and then lowers its acknowledge. The core function is not disturbed.
+- Either reset must be held for at least 16 ``clk_cfg`` cycles (64 ns). The first access after a reset may be offered in the first cycle after the reset pin rises, and waits until the synchronizers have released.
