@@ -17,9 +17,7 @@ PULSE_WIDTH = 1.3         # Gaussian sigma in taps
 NOISE_SIGMA = 150.0
 
 
-# ---------------------------------------------------------------------------
 # SYNTHETIC CHANNEL
-# ---------------------------------------------------------------------------
 
 def channel(rng, first_delay=FIRST_DELAY, first_amplitude=5000.0, paths=14):
     """Path delays (taps) and complex amplitudes per antenna of one base CIR."""
@@ -30,12 +28,12 @@ def channel(rng, first_delay=FIRST_DELAY, first_amplitude=5000.0, paths=14):
 
     # first path weaker than the early multipath, then an exponential decay
     power = np.exp(-(delays - delays[0]) / 45.0)
-    power[0] *= 0.6
-    amplitude = first_amplitude * np.sqrt(power / power[0] * 0.6)
+    power[0] = 0.6
+    amplitude = first_amplitude * np.sqrt(power)
     phases = rng.uniform(0.0, 2.0 * np.pi, (paths, rm.ANTENNAS))
-    spread = rng.rayleigh(0.8, (paths, rm.ANTENNAS))
-    spread[0] = 1.0
-    gains = amplitude[:, None] * spread * np.exp(1j * phases)
+    fading = rng.rayleigh(0.8, (paths, rm.ANTENNAS))
+    fading[0] = 1.0
+    gains = amplitude[:, None] * fading * np.exp(1j * phases)
     return delays, gains
 
 
@@ -73,9 +71,7 @@ def turn_quarters(taps, quarters):
     return taps
 
 
-# ---------------------------------------------------------------------------
 # REGISTER SETS
-# ---------------------------------------------------------------------------
 
 def config(count, mask=0xF, window=0, threshold=0, shift=0, noise=(0, 5), search=(0, 511),
            factor=0x040):
@@ -104,9 +100,7 @@ def realistic_config(count, **changes):
     return config(count, **settings)
 
 
-# ---------------------------------------------------------------------------
 # SESSIONS
-# ---------------------------------------------------------------------------
 
 def realistic_session(rng, count, base=None, start=None, rate=None, gains=None):
     """Fragments 0 to count-1 of one channel with drifting delay and random carrier phase."""
@@ -359,11 +353,9 @@ def case_threshold(rng):
 
 
 def case_order(rng):
-    invalid = realistic_session(rng, 5)
-    invalid[3] = (rm.Fragment(2, invalid[3][0].phase, invalid[3][0].drift, invalid[3][0].taps),
-                  False)
-    invalid[4] = (rm.Fragment(3, invalid[4][0].phase, invalid[4][0].drift, invalid[4][0].taps),
-                  False)
+    numbers = [0, 1, 2, 2, 3]
+    invalid = [(rm.Fragment(k, fragment.phase, fragment.drift, fragment.taps), False)
+               for k, (fragment, _) in zip(numbers, realistic_session(rng, len(numbers)))]
     abandoned = realistic_session(rng, 5)
     complete = realistic_session(rng, 8)
     fragments = invalid + abandoned + complete

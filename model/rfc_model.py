@@ -50,9 +50,7 @@ STATUS_ORDER = 1 << 9
 STATUS_FRAME = 1 << 10
 
 
-# ---------------------------------------------------------------------------
 # HELPERS
-# ---------------------------------------------------------------------------
 
 def _result(value):
     """Return a Python int for a scalar and the array otherwise."""
@@ -79,9 +77,7 @@ def _in_range(v, bits):
     return bool(np.all((np.asarray(v) >= -(1 << (bits - 1))) & (np.asarray(v) < (1 << (bits - 1)))))
 
 
-# ---------------------------------------------------------------------------
 # KERNELS
-# ---------------------------------------------------------------------------
 
 def integer_lag(drift):
     """d0 = (Dp + 128) >>> 8, the predicted drift rounded to whole taps."""
@@ -270,9 +266,7 @@ def report_word(found, index, frac):
     return (int(found) << 31) | (frac << 16) | index
 
 
-# ---------------------------------------------------------------------------
 # UNITS
-# ---------------------------------------------------------------------------
 
 def drift_estimate(taps, acc, k, window, drift):
     """Estimator of fragment k >= 1 from its antenna-0 taps (512, 2) and ACC0 (512, 2)."""
@@ -297,23 +291,28 @@ def drift_estimate(taps, acc, k, window, drift):
     }
 
 
-def lane_pass(taps, m, p, quad, dirs):
-    """One antenna through interpolator, round and rotator: (512, 2) rotated taps."""
+def pass_taps(taps, m):
+    """The 515 taps x[m-1] to x[m+513] that a pass streams into a lane, zero outside 0 to 511."""
     taps = np.asarray(taps, dtype=np.int64)
-    padded = np.zeros((TAPS + 2 * 260, 2), dtype=np.int64)
-    padded[260:260 + TAPS] = taps
-    coefs = interp_coefficients(p)
-    n = np.arange(TAPS)
-    window = [padded[260 + n + m + j] for j in (-1, 0, 1, 2)]
-    y = interpolate_tap(window, coefs)
+    stream = np.zeros((TAPS + 3, 2), dtype=np.int64)
+    for j in range(TAPS + 3):
+        t = m - 1 + j
+        if 0 <= t < TAPS:
+            stream[j] = taps[t]
+    return stream
+
+
+def lane_pass(taps, m, p, quad, dirs):
+    """One antenna's (512, 2) taps through interpolator, round and rotator: (512, 2) rotated taps."""
+    stream = pass_taps(taps, m)
+    window = [stream[j:j + TAPS] for j in range(4)]
+    y = interpolate_tap(window, interp_coefficients(p))
     r = round_tap(y)
     x_out, y_out = rotate(r[:, 0], r[:, 1], quad, dirs)
     return np.stack([x_out, y_out], axis=1)
 
 
-# ---------------------------------------------------------------------------
 # REGISTERS
-# ---------------------------------------------------------------------------
 
 class Registers:
     """Configuration registers after reset, with the write rules of the register port."""
@@ -373,9 +372,7 @@ class Registers:
         }
 
 
-# ---------------------------------------------------------------------------
 # SESSIONS
-# ---------------------------------------------------------------------------
 
 class Fragment:
     """Header (k, P, Dp) and taps of one fragment, taps as (512, 4, 2) signed 16-bit (I, Q)."""
