@@ -328,7 +328,8 @@ def case_fp_edges_inside_noise(rng):
     writes, fragments, block = detector_session(rng)
     _, crossing, _ = block.outputs[0]["report"]
     noise_start = crossing - 24
-    writes = realistic_config(1, noise=(noise_start, 5), search=(noise_start + 8, 450), factor=0x010)
+    writes = realistic_config(1, noise=(noise_start, 5), search=(noise_start + 8, 450),
+                              factor=0x010)
     block = run(writes, fragments)
     output = block.outputs[0]
     noise_end = noise_start + 32

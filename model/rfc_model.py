@@ -222,7 +222,7 @@ def rotate(i, q, quad, dirs):
 
 
 def output_shift(v, shift):
-    """o = sat_16 of v shifted right by S with rounding (ties toward plus infinity), int or array."""
+    """o = sat_16 of v shifted right by S, rounded with ties toward plus infinity, int or array."""
     v = np.asarray(v, dtype=np.int64)
     if shift:
         v = (v + (1 << (shift - 1))) >> shift
@@ -303,7 +303,7 @@ def pass_taps(taps, m):
 
 
 def lane_pass(taps, m, p, quad, dirs):
-    """One antenna's (512, 2) taps through interpolator, round and rotator: (512, 2) rotated taps."""
+    """One antenna's (512, 2) taps through interpolator, round and rotator, as (512, 2)."""
     stream = pass_taps(taps, m)
     window = [stream[j:j + TAPS] for j in range(4)]
     y = interpolate_tap(window, interp_coefficients(p))
@@ -328,7 +328,8 @@ class Registers:
         FP_FACTOR: 0x040,
     }
 
-    def __init__(self, writes=()):
+    def __init__(self, writes=(), lanes=4):
+        self.lanes = lanes
         self.values = dict(self.RESET)
         for address, data in writes:
             self.write(address, data)
@@ -354,6 +355,8 @@ class Registers:
             self.values[address] = data & 0xFFF
 
     def read(self, address):
+        if address == ID:
+            return 0x52460000 | (1 << 8) | self.lanes
         return self.values.get(address, 0)
 
     def snapshot(self):

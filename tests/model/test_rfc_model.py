@@ -30,7 +30,8 @@ def random_taps(seed, amplitude=8000):
 # TABLES
 
 def test_atan_table():
-    assert rm.ATAN == tuple(round(math.atan(2.0 ** -i) * 2 ** 20 / (2 * math.pi)) for i in range(16))
+    expected = tuple(round(math.atan(2.0 ** -i) * 2 ** 20 / (2 * math.pi)) for i in range(16))
+    assert rm.ATAN == expected
 
 
 def test_coefficients_are_rounded_catmull_rom():
@@ -329,7 +330,10 @@ def test_estimator_finds_shift_and_phase():
 
 def test_register_write_rules():
     registers = rm.Registers()
+    assert registers.read(rm.ID) == 0x52460104
     assert registers.read(rm.LANE_MASK) == 0xF and registers.read(rm.FRAG_COUNT) == 1
+    registers.write(rm.ID, 0)
+    assert registers.read(rm.ID) == 0x52460104
     registers.write(rm.LANE_MASK, 0x2)
     registers.write(rm.FRAG_COUNT, 0)
     registers.write(rm.EST_WINDOW, 500)
