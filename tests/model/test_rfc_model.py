@@ -353,10 +353,8 @@ def test_register_write_rules():
 
 # SESSIONS
 
-def session(count, fragments, **settings):
-    writes = [(rm.FRAG_COUNT, count), (rm.OUT_SHIFT, 3)]
-    writes += [(address, value) for address, value in settings.items()]
-    return rm.run_session(writes, fragments)
+def session(count, fragments):
+    return rm.run_session([(rm.FRAG_COUNT, count), (rm.OUT_SHIFT, 3)], fragments)
 
 
 def test_single_fragment_session():
