@@ -179,7 +179,7 @@ Addresses are word addresses on ``cfg_addr``. Unused addresses read as zero and 
      - [31:0]
      - RW
      - 0
-     - least M(0) for which the estimate is applied
+     - the estimate is applied when M(0) is above this value
    * - 0x05
      - ``OUT_SHIFT``
      - [4:0]
@@ -212,7 +212,7 @@ Addresses are word addresses on ``cfg_addr``. Unused addresses read as zero and 
      - busy while a session is running or its outputs are pending; sticky errors
    * - 0x0A
      - ``LAST_RESIDUAL``
-     - [15:0] residual phase, [24:16] delta
+     - [15:0] residual phase, [25:16] delta
      - RO
      - 0
      - last estimated fragment: angle of C(0) - P, and delta

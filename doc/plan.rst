@@ -64,7 +64,7 @@ Three-point fit
   num = M(+1) - M(-1) and den = 2 (2 M(0) - M(-1) - M(+1)). If num = 0, delta = 0. Otherwise, if den <= 0 or |num| >= den, the peak lies at or beyond a neighbour lag, so delta = +256 or -256 by the sign of num and the sticky ``FIT_LIMIT`` status bit is set. Otherwise delta = sign(num) floor(256 |num| / den), in -255 to +255. delta is in 1/256 tap.
 
 Applied phase and delay
-  Fragment 0 uses theta = P and D = Dp. A later fragment uses theta = angle of C(0) and D = 256 d0 + delta when M(0) >= EST_THRESHOLD, and theta = P and D = Dp otherwise. The residual phase angle - P and delta are kept for debug. D is held in 17 bits.
+  Fragment 0 uses theta = P and D = Dp. A later fragment uses theta = angle of C(0) and D = 256 d0 + delta when M(0) > EST_THRESHOLD, and theta = P and D = Dp otherwise. The comparison is strict, so a window that lies wholly outside the fragment (C(0) = 0, whose CORDIC angle is meaningless) never applies an estimate at the reset threshold of zero. The residual phase angle - P and delta are kept for debug. delta takes 10 bits, since +256 and -256 do not fit in 9. D is held in 17 bits.
 
 Interpolator
   m = D >>> 8 and p = ((D & 255) + 8) >> 4; if p = 16 then m = m + 1 and p = 0. m is held in 9 bits. y[n] = sum over j = -1..2 of h_p[j] x[n+m+j], with x[t] = 0 for t outside 0 to 511, for I and Q separately. h_p is the cubic convolution kernel (Catmull-Rom) at fraction p/16, scaled by 64 and rounded half away from zero:
@@ -231,4 +231,4 @@ Every unit takes ``clk`` (clk_core), ``rst_n`` (the synchronized core reset, act
   Inputs ``enable`` (the antenna's mask bit), the fragment constants ``coef`` (h[-1] in [7:0], h[0] in [15:8], h[1] in [23:16], h[2] in [31:24]), ``rot_quad`` [1:0] and ``rot_dir`` [15:0] (d_i in bit i), held during the pass. The tap stream ``in_valid``, ``in_first``, ``in_tap`` [31:0] carries x[m-1] to x[m+513] in order, one per cycle without gaps, ``in_first`` with the first. Outputs ``out_valid``, ``out_i`` [17:0], ``out_q`` [17:0]: the rotated taps n = 0 to 511 in order, one per cycle without gaps, a fixed latency after the input tap that completes their window. The lane's gates open only while ``enable`` is high.
 
 ``rfc_drift_est``
-  Inputs ``start`` (a one-cycle pulse), ``scale_shift`` [3:0] (2 + ceil(log2 k)), the x stream ``x_valid``, ``x_tap`` [31:0] (x[W+d0-1] to x[W+d0+64], 66 taps, one per cycle without gaps, zero outside the fragment), and the running-sum stream ``s_valid``, ``s_i`` [31:0], ``s_q`` [31:0] (ACC0[W] to ACC0[W+63], 64 taps, one per cycle without gaps). The first x tap arrives no earlier than the cycle after ``start``, and s tap j arrives in the same cycle as x tap j+2. Outputs ``done`` (a one-cycle pulse at most 100 cycles after ``start``), then held until the next ``start``: ``angle`` [15:0], ``magnitude`` [31:0] (M(0)), ``delta`` [8:0] (signed) and ``fit_limit``.
+  Inputs ``start`` (a one-cycle pulse), ``scale_shift`` [3:0] (2 + ceil(log2 k)), the x stream ``x_valid``, ``x_tap`` [31:0] (x[W+d0-1] to x[W+d0+64], 66 taps, one per cycle without gaps, zero outside the fragment), and the running-sum stream ``s_valid``, ``s_i`` [31:0], ``s_q`` [31:0] (ACC0[W] to ACC0[W+63], 64 taps, one per cycle without gaps). The first x tap arrives no earlier than the cycle after ``start``, and s tap j arrives in the same cycle as x tap j+2. Outputs ``done`` (a one-cycle pulse at most 100 cycles after ``start``), then held until the next ``start``: ``angle`` [15:0], ``magnitude`` [31:0] (M(0)), ``delta`` [9:0] (signed) and ``fit_limit``.

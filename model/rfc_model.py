@@ -437,9 +437,9 @@ class Block:
             info["residual"] = residual
             if estimate["limit"]:
                 self.status |= STATUS_FIT_LIMIT
-            self.last_residual = residual | ((estimate["delta"] & 0x1FF) << 16)
+            self.last_residual = residual | ((estimate["delta"] & 0x3FF) << 16)
             self.last_magnitude = estimate["magnitudes"][1]
-            if estimate["magnitudes"][1] >= config["threshold"]:
+            if estimate["magnitudes"][1] > config["threshold"]:
                 info["applied"] = True
                 theta = estimate["angle"]
                 delay = 256 * estimate["d0"] + estimate["delta"]
