@@ -41,6 +41,536 @@ module rfc_top #(
   output logic [31:0]  cfg_rdata
 );
 
+  // Only LANES = 4 is implemented, with one lane and one accumulator for each antenna.
+
+  // RESETS
+  logic rst_n;
+  logic rst_cfg_sync_n;
+
+  rfc_reset_sync u_rst_core (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
+  );
+
+  rfc_reset_sync u_rst_cfg (
+    .clk       (clk_cfg),
+    .rst_in_n  (rst_cfg_n),
+    .test_mode (test_mode),
+    .rst_n     (rst_cfg_sync_n)
+  );
+
+  // SCAN
+  // The chains are stitched in the layout, which also connects scan_in and scan_out.
   assign scan_out = '0;
+
+  // REGISTER PORT
+  logic        req_level;
+  logic        p_write;
+  logic [5:0]  p_addr;
+  logic [31:0] p_wdata;
+  logic        ack_level;
+  logic [31:0] rdata_hold;
+  logic        cfg_ack_port;
+
+  rfc_cfg_port u_cfg (
+    .clk        (clk_cfg),
+    .rst_n      (rst_cfg_sync_n),
+    .test_en    (scan_en),
+    .cfg_req    (cfg_req),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack_port),
+    .cfg_rdata  (cfg_rdata),
+    .req_level  (req_level),
+    .p_write    (p_write),
+    .p_addr     (p_addr),
+    .p_wdata    (p_wdata),
+    .ack_level  (ack_level),
+    .rdata_hold (rdata_hold)
+  );
+
+  assign cfg_ack = cfg_ack_port & rst_cfg_sync_n;
+
+  // REGISTERS
+  logic [3:0]  reg_mask;
+  logic [7:0]  reg_frag_count;
+  logic [8:0]  reg_est_window;
+  logic [31:0] reg_est_threshold;
+  logic [4:0]  reg_out_shift;
+  logic [8:0]  reg_noise_start;
+  logic [3:0]  reg_noise_log2;
+  logic [8:0]  reg_search_start;
+  logic [8:0]  reg_search_end;
+  logic [11:0] reg_fp_factor;
+  logic        busy;
+  logic        set_fit_limit;
+  logic        set_order;
+  logic        set_frame;
+  logic        last_est_we;
+  logic [15:0] last_residual;
+  logic [9:0]  last_delta;
+  logic [31:0] last_magnitude;
+  logic        fp_valid_detect;
+  logic        fp_accept;
+
+  assign fp_accept = fp_valid & fp_ready;
+
+  rfc_regs #(
+    .LANES (LANES)
+  ) u_regs (
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .test_en        (scan_en),
+    .req_level      (req_level),
+    .p_write        (p_write),
+    .p_addr         (p_addr),
+    .p_wdata        (p_wdata),
+    .ack_level      (ack_level),
+    .rdata_hold     (rdata_hold),
+    .mask           (reg_mask),
+    .frag_count     (reg_frag_count),
+    .est_window     (reg_est_window),
+    .est_threshold  (reg_est_threshold),
+    .out_shift      (reg_out_shift),
+    .noise_start    (reg_noise_start),
+    .noise_log2     (reg_noise_log2),
+    .search_start   (reg_search_start),
+    .search_end     (reg_search_end),
+    .fp_factor      (reg_fp_factor),
+    .busy           (busy),
+    .set_fit_limit  (set_fit_limit),
+    .set_order      (set_order),
+    .set_frame      (set_frame),
+    .last_est_we    (last_est_we),
+    .last_residual  (last_residual),
+    .last_delta     (last_delta),
+    .last_magnitude (last_magnitude),
+    .last_fp_we     (fp_accept),
+    .last_fp_found  (fp_found),
+    .last_fp_index  (fp_index),
+    .last_fp_frac   (fp_frac)
+  );
+
+  // INGEST
+  logic [3:0]   cfg_mask;
+  logic [8:0]   cfg_est_window;
+  logic [31:0]  cfg_est_threshold;
+  logic [4:0]   cfg_out_shift;
+  logic [8:0]   cfg_noise_start;
+  logic [3:0]   cfg_noise_log2;
+  logic [8:0]   cfg_search_start;
+  logic [8:0]   cfg_search_end;
+  logic [11:0]  cfg_fp_factor;
+  logic         fb_write_req;
+  logic         fb_write_upper;
+  logic         fb_write_bank;
+  logic [7:0]   fb_write_addr;
+  logic [255:0] fb_write_data;
+  logic         block_idle;
+  logic         pass_started;
+  logic         frag_done;
+  logic [7:0]   frag_k;
+  logic [15:0]  frag_phase;
+  logic [15:0]  frag_drift;
+  logic         frag_final;
+  logic         session_open;
+  logic         cor_ready_ingest;
+
+  rfc_ingest u_ingest (
+    .clk               (clk_core),
+    .rst_n             (rst_n),
+    .test_en           (scan_en),
+    .cor_valid         (cor_valid),
+    .cor_ready         (cor_ready_ingest),
+    .cor_data          (cor_data),
+    .cor_first         (cor_first),
+    .cor_frag          (cor_frag),
+    .cor_phase         (cor_phase),
+    .cor_drift         (cor_drift),
+    .reg_mask          (reg_mask),
+    .reg_frag_count    (reg_frag_count),
+    .reg_est_window    (reg_est_window),
+    .reg_est_threshold (reg_est_threshold),
+    .reg_out_shift     (reg_out_shift),
+    .reg_noise_start   (reg_noise_start),
+    .reg_noise_log2    (reg_noise_log2),
+    .reg_search_start  (reg_search_start),
+    .reg_search_end    (reg_search_end),
+    .reg_fp_factor     (reg_fp_factor),
+    .cfg_mask          (cfg_mask),
+    .cfg_est_window    (cfg_est_window),
+    .cfg_est_threshold (cfg_est_threshold),
+    .cfg_out_shift     (cfg_out_shift),
+    .cfg_noise_start   (cfg_noise_start),
+    .cfg_noise_log2    (cfg_noise_log2),
+    .cfg_search_start  (cfg_search_start),
+    .cfg_search_end    (cfg_search_end),
+    .cfg_fp_factor     (cfg_fp_factor),
+    .write_req         (fb_write_req),
+    .write_upper       (fb_write_upper),
+    .write_bank        (fb_write_bank),
+    .write_addr        (fb_write_addr),
+    .write_data        (fb_write_data),
+    .block_idle        (block_idle),
+    .pass_started      (pass_started),
+    .frag_done         (frag_done),
+    .frag_k            (frag_k),
+    .frag_phase        (frag_phase),
+    .frag_drift        (frag_drift),
+    .frag_final        (frag_final),
+    .session_open      (session_open),
+    .set_order         (set_order),
+    .set_frame         (set_frame)
+  );
+
+  assign cor_ready = cor_ready_ingest & rst_n;
+
+  // SEQUENCER
+  logic               est_start;
+  logic [3:0]         est_scale_shift;
+  logic               est_done;
+  logic [15:0]        est_angle;
+  logic [31:0]        est_magnitude;
+  logic signed [9:0]  est_delta;
+  logic               est_fit_limit;
+  logic               stream_start;
+  logic               stream_bank;
+  logic               stream_estimate;
+  logic signed [10:0] stream_first_tap;
+  logic [9:0]         stream_count;
+  logic               s_start;
+  logic [31:0]        lane_coef;
+  logic [1:0]         lane_quad;
+  logic [15:0]        lane_dir;
+  logic               acc_pass_start;
+  logic               acc_first_frag;
+  logic               wb_last;
+  logic               fp_start;
+  logic               out_start;
+  logic               seq_idle;
+  logic               fp_pending;
+  logic               out_pending;
+
+  rfc_sequencer u_seq (
+    .clk               (clk_core),
+    .rst_n             (rst_n),
+    .test_en           (scan_en),
+    .cfg_est_window    (cfg_est_window),
+    .cfg_est_threshold (cfg_est_threshold),
+    .frag_done         (frag_done),
+    .frag_k            (frag_k),
+    .frag_phase        (frag_phase),
+    .frag_drift        (frag_drift),
+    .frag_final        (frag_final),
+    .pass_started      (pass_started),
+    .est_start         (est_start),
+    .est_scale_shift   (est_scale_shift),
+    .est_done          (est_done),
+    .est_angle         (est_angle),
+    .est_magnitude     (est_magnitude),
+    .est_delta         (est_delta),
+    .est_fit_limit     (est_fit_limit),
+    .stream_start      (stream_start),
+    .stream_bank       (stream_bank),
+    .stream_estimate   (stream_estimate),
+    .stream_first_tap  (stream_first_tap),
+    .stream_count      (stream_count),
+    .s_start           (s_start),
+    .lane_coef         (lane_coef),
+    .lane_quad         (lane_quad),
+    .lane_dir          (lane_dir),
+    .acc_pass_start    (acc_pass_start),
+    .acc_first_frag    (acc_first_frag),
+    .wb_last           (wb_last),
+    .fp_start          (fp_start),
+    .out_start         (out_start),
+    .idle              (seq_idle),
+    .set_fit_limit     (set_fit_limit),
+    .last_est_we       (last_est_we),
+    .last_residual     (last_residual),
+    .last_delta        (last_delta),
+    .last_magnitude    (last_magnitude)
+  );
+
+  assign block_idle = seq_idle & ~fp_pending & ~out_pending;
+  assign busy       = session_open | ~block_idle;
+
+  // FRAGMENT BUFFER
+  logic         tap_valid;
+  logic         tap_first;
+  logic         x_valid;
+  logic [127:0] tap_data;
+
+  rfc_frag_buffer u_fb (
+    .clk              (clk_core),
+    .rst_n            (rst_n),
+    .test_en          (scan_en),
+    .mask             (cfg_mask),
+    .write_req        (fb_write_req),
+    .write_upper      (fb_write_upper),
+    .write_bank       (fb_write_bank),
+    .write_addr       (fb_write_addr),
+    .write_data       (fb_write_data),
+    .stream_start     (stream_start),
+    .stream_bank      (stream_bank),
+    .stream_estimate  (stream_estimate),
+    .stream_first_tap (stream_first_tap),
+    .stream_count     (stream_count),
+    .tap_valid        (tap_valid),
+    .tap_first        (tap_first),
+    .x_valid          (x_valid),
+    .tap_data         (tap_data)
+  );
+
+  // DRIFT ESTIMATOR
+  logic        s_valid;
+  logic [31:0] s_i;
+  logic [31:0] s_q;
+
+  rfc_drift_est u_est (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_en     (scan_en),
+    .start       (est_start),
+    .scale_shift (est_scale_shift),
+    .x_valid     (x_valid),
+    .x_tap       (tap_data[31:0]),
+    .s_valid     (s_valid),
+    .s_i         (s_i),
+    .s_q         (s_q),
+    .done        (est_done),
+    .angle       (est_angle),
+    .magnitude   (est_magnitude),
+    .delta       (est_delta),
+    .fit_limit   (est_fit_limit)
+  );
+
+  // LANES AND ACCUMULATORS
+  logic [3:0]   lane_valid;
+  logic [17:0]  lane_i [4];
+  logic [17:0]  lane_q [4];
+  logic         wb_valid;
+  logic [255:0] wb_tap;
+  logic         out_req;
+  logic [7:0]   out_addr;
+  logic         acc_rvalid;
+  logic [511:0] acc_rdata;
+
+  rfc_lane u_lane0 (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .test_en   (scan_en),
+    .enable    (cfg_mask[0]),
+    .coef      (lane_coef),
+    .rot_quad  (lane_quad),
+    .rot_dir   (lane_dir),
+    .in_valid  (tap_valid),
+    .in_first  (tap_first),
+    .in_tap    (tap_data[31:0]),
+    .out_valid (lane_valid[0]),
+    .out_i     (lane_i[0]),
+    .out_q     (lane_q[0])
+  );
+
+  rfc_lane u_lane1 (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .test_en   (scan_en),
+    .enable    (cfg_mask[1]),
+    .coef      (lane_coef),
+    .rot_quad  (lane_quad),
+    .rot_dir   (lane_dir),
+    .in_valid  (tap_valid),
+    .in_first  (tap_first),
+    .in_tap    (tap_data[63:32]),
+    .out_valid (lane_valid[1]),
+    .out_i     (lane_i[1]),
+    .out_q     (lane_q[1])
+  );
+
+  rfc_lane u_lane2 (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .test_en   (scan_en),
+    .enable    (cfg_mask[2]),
+    .coef      (lane_coef),
+    .rot_quad  (lane_quad),
+    .rot_dir   (lane_dir),
+    .in_valid  (tap_valid),
+    .in_first  (tap_first),
+    .in_tap    (tap_data[95:64]),
+    .out_valid (lane_valid[2]),
+    .out_i     (lane_i[2]),
+    .out_q     (lane_q[2])
+  );
+
+  rfc_lane u_lane3 (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .test_en   (scan_en),
+    .enable    (cfg_mask[3]),
+    .coef      (lane_coef),
+    .rot_quad  (lane_quad),
+    .rot_dir   (lane_dir),
+    .in_valid  (tap_valid),
+    .in_first  (tap_first),
+    .in_tap    (tap_data[127:96]),
+    .out_valid (lane_valid[3]),
+    .out_i     (lane_i[3]),
+    .out_q     (lane_q[3])
+  );
+
+  rfc_accum #(
+    .ESTIMATE (1'b1)
+  ) u_acc0 (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_en     (scan_en),
+    .enable      (cfg_mask[0]),
+    .pass_start  (acc_pass_start),
+    .first_frag  (acc_first_frag),
+    .in_valid    (lane_valid[0]),
+    .in_i        (lane_i[0]),
+    .in_q        (lane_q[0]),
+    .wb_valid    (wb_valid),
+    .wb_last     (wb_last),
+    .wb_i        (wb_tap[31:0]),
+    .wb_q        (wb_tap[63:32]),
+    .s_start     (s_start),
+    .s_first_tap (cfg_est_window),
+    .s_valid     (s_valid),
+    .s_i         (s_i),
+    .s_q         (s_q),
+    .out_req     (out_req),
+    .out_addr    (out_addr),
+    .out_rvalid  (acc_rvalid),
+    .out_rdata   (acc_rdata[127:0])
+  );
+
+  rfc_accum u_acc1 (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_en     (scan_en),
+    .enable      (cfg_mask[1]),
+    .pass_start  (acc_pass_start),
+    .first_frag  (acc_first_frag),
+    .in_valid    (lane_valid[1]),
+    .in_i        (lane_i[1]),
+    .in_q        (lane_q[1]),
+    .wb_valid    (),
+    .wb_last     (),
+    .wb_i        (wb_tap[95:64]),
+    .wb_q        (wb_tap[127:96]),
+    .s_start     (1'b0),
+    .s_first_tap (9'd0),
+    .s_valid     (),
+    .s_i         (),
+    .s_q         (),
+    .out_req     (out_req),
+    .out_addr    (out_addr),
+    .out_rvalid  (),
+    .out_rdata   (acc_rdata[255:128])
+  );
+
+  rfc_accum u_acc2 (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_en     (scan_en),
+    .enable      (cfg_mask[2]),
+    .pass_start  (acc_pass_start),
+    .first_frag  (acc_first_frag),
+    .in_valid    (lane_valid[2]),
+    .in_i        (lane_i[2]),
+    .in_q        (lane_q[2]),
+    .wb_valid    (),
+    .wb_last     (),
+    .wb_i        (wb_tap[159:128]),
+    .wb_q        (wb_tap[191:160]),
+    .s_start     (1'b0),
+    .s_first_tap (9'd0),
+    .s_valid     (),
+    .s_i         (),
+    .s_q         (),
+    .out_req     (out_req),
+    .out_addr    (out_addr),
+    .out_rvalid  (),
+    .out_rdata   (acc_rdata[383:256])
+  );
+
+  rfc_accum u_acc3 (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_en     (scan_en),
+    .enable      (cfg_mask[3]),
+    .pass_start  (acc_pass_start),
+    .first_frag  (acc_first_frag),
+    .in_valid    (lane_valid[3]),
+    .in_i        (lane_i[3]),
+    .in_q        (lane_q[3]),
+    .wb_valid    (),
+    .wb_last     (),
+    .wb_i        (wb_tap[223:192]),
+    .wb_q        (wb_tap[255:224]),
+    .s_start     (1'b0),
+    .s_first_tap (9'd0),
+    .s_valid     (),
+    .s_i         (),
+    .s_q         (),
+    .out_req     (out_req),
+    .out_addr    (out_addr),
+    .out_rvalid  (),
+    .out_rdata   (acc_rdata[511:384])
+  );
+
+  // FIRST-PATH DETECTOR
+  rfc_fp_detect u_fp (
+    .clk              (clk_core),
+    .rst_n            (rst_n),
+    .test_en          (scan_en),
+    .cfg_mask         (cfg_mask),
+    .cfg_shift        (cfg_out_shift),
+    .cfg_noise_start  (cfg_noise_start),
+    .cfg_noise_log2   (cfg_noise_log2),
+    .cfg_search_start (cfg_search_start),
+    .cfg_search_end   (cfg_search_end),
+    .cfg_factor       (cfg_fp_factor),
+    .start            (fp_start),
+    .wb_valid         (wb_valid),
+    .wb_tap           (wb_tap),
+    .fp_valid         (fp_valid_detect),
+    .fp_found         (fp_found),
+    .fp_index         (fp_index),
+    .fp_frac          (fp_frac),
+    .fp_ready         (fp_ready),
+    .pending          (fp_pending)
+  );
+
+  assign fp_valid = fp_valid_detect & rst_n;
+
+  // OUTPUT
+  logic cir_valid_out;
+
+  rfc_output u_out (
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .test_en    (scan_en),
+    .cfg_mask   (cfg_mask),
+    .cfg_shift  (cfg_out_shift),
+    .start      (out_start),
+    .acc_req    (out_req),
+    .acc_addr   (out_addr),
+    .acc_rvalid (acc_rvalid),
+    .acc_rdata  (acc_rdata),
+    .cir_valid  (cir_valid_out),
+    .cir_ready  (cir_ready),
+    .cir_data   (cir_data),
+    .cir_last   (cir_last),
+    .pending    (out_pending)
+  );
+
+  assign cir_valid = cir_valid_out & rst_n;
 
 endmodule
