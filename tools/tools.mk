@@ -1,0 +1,18 @@
+# Tool names and command lines. The rest of the build names steps, not tools.
+
+SYNTH_TOOL = gatesyn
+PNR_EXE    = /usr/local/bin/laypnr
+PNR        = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES)
+EQ_TOOL    = eqcheck
+
+# SYNTHESIS
+SYNTH_DIR     = $(BUILD_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/rfc_top.v
+SYNTH_STAGES  = $(SYNTH_DIR)/stages
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) constraints/rfc_common.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	  $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) rfc_top $(SYNTH_SDC) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
