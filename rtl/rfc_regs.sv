@@ -35,7 +35,7 @@ module rfc_regs #(
   // DEBUG
   input  logic        last_est_we,
   input  logic [15:0] last_residual,
-  input  logic [8:0]  last_delta,
+  input  logic [9:0]  last_delta,
   input  logic [31:0] last_magnitude,
   input  logic        last_fp_we,
   input  logic        last_fp_found,
@@ -292,7 +292,7 @@ module rfc_regs #(
 
   // DEBUG REGISTERS
   logic [15:0] residual_q;
-  logic [8:0]  delta_q;
+  logic [9:0]  delta_q;
   logic [31:0] magnitude_q;
   logic        fp_found_q;
   logic [8:0]  fp_index_q;
@@ -310,7 +310,7 @@ module rfc_regs #(
   always_ff @(posedge gclk_estimate) begin
     if (!rst_n) begin
       residual_q  <= 16'd0;
-      delta_q     <= 9'd0;
+      delta_q     <= 10'd0;
       magnitude_q <= 32'd0;
     end else begin
       residual_q  <= last_residual;
@@ -356,7 +356,7 @@ module rfc_regs #(
       ADDR_SEARCH_WINDOW:  read_value = {7'd0, search_end, 7'd0, search_start};
       ADDR_FP_FACTOR:      read_value = {20'd0, fp_factor};
       ADDR_STATUS:         read_value = {21'd0, frame, order, fit_limit, 7'd0, busy};
-      ADDR_LAST_RESIDUAL:  read_value = {7'd0, delta_q, residual_q};
+      ADDR_LAST_RESIDUAL:  read_value = {6'd0, delta_q, residual_q};
       ADDR_LAST_MAGNITUDE: read_value = magnitude_q;
       ADDR_LAST_FP:        read_value = {fp_found_q, 7'd0, fp_frac_q, 7'd0, fp_index_q};
       default:             read_value = 32'd0;

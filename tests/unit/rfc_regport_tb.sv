@@ -99,7 +99,7 @@ module rfc_regport_tb;
   logic        set_frame;
   logic        last_est_we;
   logic [15:0] last_residual;
-  logic [8:0]  last_delta;
+  logic [9:0]  last_delta;
   logic [31:0] last_magnitude;
   logic        last_fp_we;
   logic        last_fp_found;
@@ -342,7 +342,7 @@ module rfc_regport_tb;
       3: begin
         last_est_we    = 1'b1;
         last_residual  = value[15:0];
-        last_delta     = value[24:16];
+        last_delta     = value[25:16];
         last_magnitude = ~value;
       end
       default: begin
@@ -363,7 +363,7 @@ module rfc_regport_tb;
       1: model[STATUS][9]    = 1'b1;
       2: model[STATUS][10]   = 1'b1;
       3: begin
-        model[LAST_RESIDUAL]  = {7'd0, value[24:16], value[15:0]};
+        model[LAST_RESIDUAL]  = {6'd0, value[25:16], value[15:0]};
         model[LAST_MAGNITUDE] = ~value;
       end
       default: model[LAST_FP] = {value[31], 7'd0, value[23:16], 7'd0, value[8:0]};
