@@ -62,6 +62,36 @@ module rfc_fp_detect_tb;
     forever #5 clk = ~clk;
   end
 
+  // CLOCK GATES
+  // Edges of every gated clock, and of those of antennas 2 and 3 alone.
+  logic        gated_clock;
+  logic        upper_clock;
+  int unsigned gated_edges;
+  int unsigned upper_edges;
+
+  assign upper_clock = dut.g_antenna[2].gclk_tap | dut.g_antenna[2].gclk_out
+                     | dut.g_antenna[3].gclk_tap | dut.g_antenna[3].gclk_out;
+  assign gated_clock = upper_clock
+                     | dut.g_antenna[0].gclk_tap | dut.g_antenna[0].gclk_out
+                     | dut.g_antenna[1].gclk_tap | dut.g_antenna[1].gclk_out
+                     | dut.gclk_s0_index | dut.gclk_s1_flags | dut.gclk_s2_low | dut.gclk_s2_high
+                     | dut.gclk_s3 | dut.gclk_sum | dut.gclk_product_low | dut.gclk_product_high
+                     | dut.gclk_threshold | dut.gclk_d1 | dut.gclk_d2 | dut.gclk_d3
+                     | dut.gclk_compare | dut.gclk_divide | dut.gclk_index | dut.gclk_fraction;
+
+  initial begin
+    gated_edges = 0;
+    upper_edges = 0;
+  end
+
+  always @(posedge gated_clock) begin
+    gated_edges++;
+  end
+
+  always @(posedge upper_clock) begin
+    upper_edges++;
+  end
+
   // SCOREBOARD
   // Inputs change and outputs are sampled on the falling edge.
   int unsigned cycle;
@@ -107,6 +137,16 @@ module rfc_fp_detect_tb;
       taken_report = {fp_found, fp_index, fp_frac};
     end
   endtask
+
+  function automatic int first_case_of_mask(logic [3:0] mask);
+    for (int number = 0; number < case_count; number++) begin
+      if (vectors[1 + number * RECORD][3:0] == mask) begin
+        return number;
+      end
+    end
+    $fatal(1, "FAIL rfc_fp_detect: no case with mask %h", mask);
+    return 0;
+  endfunction
 
   // One session from vector case number. The report is checked when it is taken.
   task automatic run_case(int number);
@@ -243,6 +283,23 @@ module rfc_fp_detect_tb;
     ready_odds = 1;
     for (int number = 0; number < case_count; number++) begin
       run_case(number);
+    end
+
+    // gates shut while idle, and antennas 2 and 3 shut while masked
+    repeat (8) begin
+      next_cycle();
+    end
+    gated_edges = 0;
+    repeat (100) begin
+      next_cycle();
+    end
+    if (gated_edges != 0) begin
+      fail($sformatf("%0d gated clock edges while idle", gated_edges));
+    end
+    upper_edges = 0;
+    run_case(first_case_of_mask(4'h3));
+    if (upper_edges != 0) begin
+      fail($sformatf("%0d clock edges on masked antennas", upper_edges));
     end
 
     // reset during the stream and while a report waits

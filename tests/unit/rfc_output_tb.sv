@@ -68,6 +68,44 @@ module rfc_output_tb;
     forever #5 clk = ~clk;
   end
 
+  // CLOCK GATES
+  // Edges of every gated clock, and of those that serve antennas 2 and 3 alone.
+  logic        gated_clock;
+  logic        upper_clock;
+  logic [15:0] slot_clocks;
+  int unsigned gated_edges;
+  int unsigned upper_edges;
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry_clock
+    for (genvar t = 0; t < 2; t++) begin : g_tap_clock
+      assign slot_clocks[4*e + 2*t]     = dut.g_entry[e].g_tap[t].g_pair[0].gclk_slot;
+      assign slot_clocks[4*e + 2*t + 1] = dut.g_entry[e].g_tap[t].g_pair[1].gclk_slot;
+    end
+  end
+
+  assign upper_clock = dut.g_antenna[2].gclk_low | dut.g_antenna[2].gclk_high
+                     | dut.g_antenna[3].gclk_low | dut.g_antenna[3].gclk_high
+                     | slot_clocks[1] | slot_clocks[3] | slot_clocks[5] | slot_clocks[7]
+                     | slot_clocks[9] | slot_clocks[11] | slot_clocks[13] | slot_clocks[15];
+  assign gated_clock = upper_clock | (|slot_clocks)
+                     | dut.g_antenna[0].gclk_low | dut.g_antenna[0].gclk_high
+                     | dut.g_antenna[1].gclk_low | dut.g_antenna[1].gclk_high
+                     | dut.gclk_count | dut.gclk_addr
+                     | dut.g_out[0].gclk_out | dut.g_out[1].gclk_out;
+
+  initial begin
+    gated_edges = 0;
+    upper_edges = 0;
+  end
+
+  always @(posedge gated_clock) begin
+    gated_edges++;
+  end
+
+  always @(posedge upper_clock) begin
+    upper_edges++;
+  end
+
   // REFERENCE
   logic [31:0] acc_i [4][TAPS];
   logic [31:0] acc_q [4][TAPS];
@@ -320,6 +358,20 @@ module rfc_output_tb;
     run_stream(4'h3, 16, 8);
     run_stream(4'h5, 1, 6);
     run_stream(4'hf, 15, 1);
+
+    // gates shut while idle, and antennas 2 and 3 shut while masked
+    gated_edges = 0;
+    repeat (100) begin
+      next_cycle();
+    end
+    if (gated_edges != 0) begin
+      fail($sformatf("%0d gated clock edges while idle", gated_edges));
+    end
+    upper_edges = 0;
+    run_stream(4'h3, 4, 4);
+    if (upper_edges != 0) begin
+      fail($sformatf("%0d clock edges on masked antennas", upper_edges));
+    end
 
     // reset while a beat is held back, then a clean stream
     cfg_mask   = 4'hf;
