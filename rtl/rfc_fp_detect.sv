@@ -96,6 +96,8 @@ module rfc_fp_detect (
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     logic        gclk_tap;
     logic        gclk_out;
+    logic        gclk_shift;
+    logic [4:0]  shift_q;
     logic [63:0] tap_q;
     logic [15:0] out_i;
     logic [15:0] out_q;
@@ -114,15 +116,27 @@ module rfc_fp_detect (
       tap_q <= wb_tap[64*a +: 64];
     end
 
+    // Each antenna keeps its own copy of the session shift, to keep its fan-out local.
+    rfc_clock_gate u_cg_shift (
+      .clk     (clk),
+      .en      (start | ~rst_n),
+      .test_en (test_en),
+      .gclk    (gclk_shift)
+    );
+
+    always_ff @(posedge gclk_shift) begin
+      shift_q <= cfg_shift;
+    end
+
     rfc_out_shift u_shift_i (
       .value  (tap_q[31:0]),
-      .shift  (cfg_shift),
+      .shift  (shift_q),
       .result (out_i)
     );
 
     rfc_out_shift u_shift_q (
       .value  (tap_q[63:32]),
-      .shift  (cfg_shift),
+      .shift  (shift_q),
       .result (out_q)
     );
 

@@ -8,20 +8,22 @@ module rfc_out_shift (
   logic signed [31:0] shifted;
   logic        [4:0]  round_index;
   logic               round_bit;
-  logic signed [32:0] rounded;
+  logic        [15:0] rounded;
   logic               over_high;
   logic               over_low;
 
   // ROUND
-  // Adding the bit just below the cut to the floored value equals (v + 2^(S-1)) >>> S and cannot overflow.
+  // Adding the bit just below the cut to the floored value equals (v + 2^(S-1)) >>> S.
   assign shifted     = value >>> shift;
   assign round_index = shift - 5'd1;
   assign round_bit   = (shift != 5'd0) & value[round_index];
-  assign rounded     = {shifted[31], shifted} + {32'd0, round_bit};
+  assign rounded     = shifted[15:0] + {15'd0, round_bit};
 
   // SATURATE
-  assign over_high = ~rounded[32] & (|rounded[31:15]);
-  assign over_low  = rounded[32] & ~(&rounded[31:15]);
+  // Taken from the floored value, so the increment stays off this path. A floored 32767
+  // saturates to itself whatever the round bit, and below -32768 the round bit cannot help.
+  assign over_high = ~shifted[31] & ((|shifted[30:15]) | (&shifted[14:0]));
+  assign over_low  = shifted[31] & ~(&shifted[30:15]);
 
   always_comb begin
     if (over_high) begin
@@ -29,7 +31,7 @@ module rfc_out_shift (
     end else if (over_low) begin
       result = 16'sh8000;
     end else begin
-      result = rounded[15:0];
+      result = rounded;
     end
   end
 

@@ -23,8 +23,8 @@ module rfc_output (
   output logic         pending
 );
 
-  // A FIFO of four words (eight taps) covers the round trip from a read decision to the
-  // beat leaving, so the stream runs at one tap per cycle.
+  // Eight taps of FIFO cover the round trip from a read decision to the beat leaving, so the
+  // stream runs at one tap per cycle.
   localparam int FIFO_TAPS = 8;
 
   // SESSION STATE
@@ -33,10 +33,12 @@ module rfc_output (
   logic       issue;
   logic       pop;
   logic       capture;
-  logic       cap_valid;
+  logic       first_tap;     // the captured word's first tap is in the shifters
+  logic       second_tap;    // its second tap is
+  logic       push;
   logic [1:0] pair_on;
 
-  assign pair_on = {cfg_mask[3] | cfg_mask[2], cfg_mask[1] | cfg_mask[0]};
+  assign pair_on    = {cfg_mask[3] | cfg_mask[2], cfg_mask[1] | cfg_mask[0]};
   assign stream_end = cir_valid & cir_ready & cir_last;
 
   always_ff @(posedge clk) begin
@@ -55,13 +57,15 @@ module rfc_output (
   logic [8:0] issue_count;   // reads decided
   logic [3:0] credit;        // taps in flight or in the FIFO
   logic [3:0] fifo_taps;
-  logic [1:0] write_entry;
+  logic [2:0] write_slot;
   logic [9:0] read_tap;      // taps moved to the output register
   logic       gclk_count;
 
-  assign issue   = pending_q & ~issue_count[8] & (credit <= 4'(FIFO_TAPS - 2));
+  // A read every other cycle at most, since each word takes two cycles through the shifters.
+  assign issue   = pending_q & ~acc_req & ~issue_count[8] & (credit <= 4'(FIFO_TAPS - 2));
   assign pop     = (fifo_taps != 4'd0) & (~cir_valid | cir_ready);
   assign capture = acc_rvalid & pending_q;
+  assign push    = first_tap | second_tap;
 
   rfc_clock_gate u_cg_count (
     .clk     (clk),
@@ -70,19 +74,32 @@ module rfc_output (
     .gclk    (gclk_count)
   );
 
+  // cir_ready arrives late, so both outcomes of a pop are formed ahead and pop only selects.
+  logic [3:0] credit_kept;
+  logic [3:0] credit_popped;
+  logic [3:0] fifo_kept;
+  logic [3:0] fifo_popped;
+  logic [9:0] read_next;
+
+  assign credit_kept   = credit + {2'd0, issue, 1'b0};
+  assign credit_popped = credit_kept - 4'd1;
+  assign fifo_kept     = fifo_taps + {3'd0, push};
+  assign fifo_popped   = fifo_kept - 4'd1;
+  assign read_next     = read_tap + 10'd1;
+
   always_ff @(posedge gclk_count) begin
     if (!rst_n || start) begin
       issue_count <= 9'd0;
       credit      <= 4'd0;
       fifo_taps   <= 4'd0;
-      write_entry <= 2'd0;
+      write_slot  <= 3'd0;
       read_tap    <= 10'd0;
     end else begin
       issue_count <= issue_count + {8'd0, issue};
-      credit      <= credit + {2'd0, issue, 1'b0} - {3'd0, pop};
-      fifo_taps   <= fifo_taps + {2'd0, cap_valid, 1'b0} - {3'd0, pop};
-      write_entry <= write_entry + {1'b0, cap_valid};
-      read_tap    <= read_tap + {9'd0, pop};
+      credit      <= pop ? credit_popped : credit_kept;
+      fifo_taps   <= pop ? fifo_popped : fifo_kept;
+      write_slot  <= write_slot + {2'd0, push};
+      read_tap    <= pop ? read_next : read_tap;
     end
   end
 
@@ -101,19 +118,21 @@ module rfc_output (
   end
 
   // CAPTURE AND SHIFT
-  // Antenna a, tap t of the word: I at [64t+31:64t], Q at [64t+63:64t+32] of its 128 bits.
-  logic [1:0][127:0] shifted;    // {Q, I} per antenna for tap 2w, then tap 2w+1
+  // A word holds taps 2w and 2w+1 of the antenna, each as I then Q. The second tap moves down
+  // into the first tap's place after one cycle, so one pair of shifters serves both.
+  logic [127:0] shifted;    // {Q, I} per antenna
 
   for (genvar a = 0; a < 4; a++) begin : g_antenna
-    logic [63:0]  word_low;
-    logic [63:0]  word_high;
-    logic [127:0] word_q;
-    logic         gclk_low;
-    logic         gclk_high;
+    logic [63:0] tap_low;
+    logic [63:0] tap_high;
+    logic [4:0]  shift_q;
+    logic        gclk_low;
+    logic        gclk_high;
+    logic        gclk_shift;
 
     rfc_clock_gate u_cg_low (
       .clk     (clk),
-      .en      ((capture & cfg_mask[a]) | ~rst_n),
+      .en      (((capture | first_tap) & cfg_mask[a]) | ~rst_n),
       .test_en (test_en),
       .gclk    (gclk_low)
     );
@@ -126,58 +145,65 @@ module rfc_output (
     );
 
     always_ff @(posedge gclk_low) begin
-      word_low <= acc_rdata[128*a +: 64];
+      tap_low <= capture ? acc_rdata[128*a +: 64] : tap_high;
     end
 
     always_ff @(posedge gclk_high) begin
-      word_high <= acc_rdata[128*a + 64 +: 64];
+      tap_high <= acc_rdata[128*a + 64 +: 64];
     end
 
-    assign word_q = {word_high, word_low};
+    // Each antenna keeps its own copy of the session shift, loaded at start. A single copy
+    // would fan out to every shifter across the block, too slow for one cycle.
+    rfc_clock_gate u_cg_shift (
+      .clk     (clk),
+      .en      (start | ~rst_n),
+      .test_en (test_en),
+      .gclk    (gclk_shift)
+    );
 
-    for (genvar t = 0; t < 2; t++) begin : g_tap
-      rfc_out_shift u_shift_i (
-        .value  (word_q[64*t +: 32]),
-        .shift  (cfg_shift),
-        .result (shifted[t][32*a +: 16])
-      );
-
-      rfc_out_shift u_shift_q (
-        .value  (word_q[64*t + 32 +: 32]),
-        .shift  (cfg_shift),
-        .result (shifted[t][32*a + 16 +: 16])
-      );
+    always_ff @(posedge gclk_shift) begin
+      shift_q <= cfg_shift;
     end
+
+    rfc_out_shift u_shift_i (
+      .value  (tap_low[31:0]),
+      .shift  (shift_q),
+      .result (shifted[32*a +: 16])
+    );
+
+    rfc_out_shift u_shift_q (
+      .value  (tap_low[63:32]),
+      .shift  (shift_q),
+      .result (shifted[32*a + 16 +: 16])
+    );
   end
 
   // FIFO
-  // Each entry holds both taps of a word. An antenna pair whose lanes are both masked is never written.
-  logic [3:0][1:0][127:0] fifo_data;
-  logic [127:0]           head;
+  // An antenna pair whose lanes are both masked is never written.
+  logic [7:0][127:0] fifo_data;
+  logic [127:0]      head;
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry
-    for (genvar t = 0; t < 2; t++) begin : g_tap
-      for (genvar p = 0; p < 2; p++) begin : g_pair
-        logic        gclk_slot;
-        logic [63:0] slot_q;
+  for (genvar e = 0; e < FIFO_TAPS; e++) begin : g_slot
+    for (genvar p = 0; p < 2; p++) begin : g_pair
+      logic        gclk_slot;
+      logic [63:0] slot_q;
 
-        rfc_clock_gate u_cg_slot (
-          .clk     (clk),
-          .en      ((cap_valid & (write_entry == 2'(e)) & pair_on[p]) | ~rst_n),
-          .test_en (test_en),
-          .gclk    (gclk_slot)
-        );
+      rfc_clock_gate u_cg_slot (
+        .clk     (clk),
+        .en      ((push & (write_slot == 3'(e)) & pair_on[p]) | ~rst_n),
+        .test_en (test_en),
+        .gclk    (gclk_slot)
+      );
 
-        always_ff @(posedge gclk_slot) begin
-          slot_q <= shifted[t][64*p +: 64];
-        end
-
-        assign fifo_data[e][t][64*p +: 64] = slot_q;
+      always_ff @(posedge gclk_slot) begin
+        slot_q <= shifted[64*p +: 64];
       end
+
+      assign fifo_data[e][64*p +: 64] = slot_q;
     end
   end
 
-  assign head = fifo_data[read_tap[2:1]][read_tap[0]];
+  assign head = fifo_data[read_tap[2:0]];
 
   // OUTPUT REGISTER
   // Masked antennas load zeros. Start opens both halves once, so a pair that stays masked holds zeros.
@@ -208,13 +234,15 @@ module rfc_output (
   // VALID AND CONTROL FLOPS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acc_req   <= 1'b0;
-      cap_valid <= 1'b0;
-      cir_valid <= 1'b0;
-      cir_last  <= 1'b0;
+      acc_req    <= 1'b0;
+      first_tap  <= 1'b0;
+      second_tap <= 1'b0;
+      cir_valid  <= 1'b0;
+      cir_last   <= 1'b0;
     end else begin
-      acc_req   <= issue;
-      cap_valid <= capture;
+      acc_req    <= issue;
+      first_tap  <= capture;
+      second_tap <= first_tap;
 
       if (pop) begin
         cir_valid <= 1'b1;

@@ -74,6 +74,8 @@ module rfc_fp_detect_tb;
   assign gated_clock = upper_clock
                      | dut.g_antenna[0].gclk_tap | dut.g_antenna[0].gclk_out
                      | dut.g_antenna[1].gclk_tap | dut.g_antenna[1].gclk_out
+                     | dut.g_antenna[0].gclk_shift | dut.g_antenna[1].gclk_shift
+                     | dut.g_antenna[2].gclk_shift | dut.g_antenna[3].gclk_shift
                      | dut.gclk_s0_index | dut.gclk_s1_flags | dut.gclk_s2_low | dut.gclk_s2_high
                      | dut.gclk_s3 | dut.gclk_sum | dut.gclk_product_low | dut.gclk_product_high
                      | dut.gclk_threshold | dut.gclk_d1 | dut.gclk_d2 | dut.gclk_d3

@@ -76,11 +76,9 @@ module rfc_output_tb;
   int unsigned gated_edges;
   int unsigned upper_edges;
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry_clock
-    for (genvar t = 0; t < 2; t++) begin : g_tap_clock
-      assign slot_clocks[4*e + 2*t]     = dut.g_entry[e].g_tap[t].g_pair[0].gclk_slot;
-      assign slot_clocks[4*e + 2*t + 1] = dut.g_entry[e].g_tap[t].g_pair[1].gclk_slot;
-    end
+  for (genvar e = 0; e < 8; e++) begin : g_slot_clock
+    assign slot_clocks[2*e]     = dut.g_slot[e].g_pair[0].gclk_slot;
+    assign slot_clocks[2*e + 1] = dut.g_slot[e].g_pair[1].gclk_slot;
   end
 
   assign upper_clock = dut.g_antenna[2].gclk_low | dut.g_antenna[2].gclk_high
@@ -90,6 +88,8 @@ module rfc_output_tb;
   assign gated_clock = upper_clock | (|slot_clocks)
                      | dut.g_antenna[0].gclk_low | dut.g_antenna[0].gclk_high
                      | dut.g_antenna[1].gclk_low | dut.g_antenna[1].gclk_high
+                     | dut.g_antenna[0].gclk_shift | dut.g_antenna[1].gclk_shift
+                     | dut.g_antenna[2].gclk_shift | dut.g_antenna[3].gclk_shift
                      | dut.gclk_count | dut.gclk_addr
                      | dut.g_out[0].gclk_out | dut.g_out[1].gclk_out;
 
