@@ -76,7 +76,6 @@ module rfc_ingest (
   logic is_next;
   logic keep_new;
   logic stall;
-  logic accept;
 
   assign is_zero  = (cor_frag == 8'd0);
   assign is_next  = session_valid & ~(in_frag & frag_keep) & (cor_frag == next_k) & (next_k < cfg_frag_count);
@@ -84,20 +83,41 @@ module rfc_ingest (
 
   // PACING
   // Fragment 0 waits for an idle block, and the expected fragment waits until its predecessor's pass runs.
-  assign stall     = cor_first & (is_zero ? (~block_idle | wait_pass) : (is_next & wait_pass));
-  assign cor_ready = rst_n & ~stall;
-  assign accept    = cor_valid & cor_ready;
+  assign stall = cor_first & (is_zero ? (~block_idle | wait_pass) : (is_next & wait_pass));
 
+  // READY
+  // The west budgets leave almost no time from the bus to cor_ready, so ready is mostly a flop. Between
+  // fragments it drops for one cycle to look at the offered beat before taking it. Inside a fragment only a
+  // fragment 0 can be refused, so only a zero test of cor_frag lies between the bus and cor_ready.
+  logic ready;
+  logic ready_next;
+  logic refuse_zero;
+  logic accept;
   logic accept_first;
   logic accept_tap;
   logic last_tap;
 
+  assign cor_ready    = rst_n & ready & ~(cor_first & is_zero & refuse_zero);
+  assign accept       = cor_valid & cor_ready;
   assign accept_first = accept & cor_first;
   assign accept_tap   = accept & ~cor_first & in_frag;
   assign last_tap     = (tap_count == 9'd511);
 
+  always_comb begin
+    if (accept_first) begin
+      ready_next = 1'b1;
+    end else if (in_frag & ~(accept_tap & last_tap)) begin
+      ready_next = 1'b1;
+    end else begin
+      ready_next = cor_valid & ~accept & ~stall;
+    end
+  end
+
+  // FRAGMENT STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ready         <= 1'b0;
+      refuse_zero   <= 1'b1;
       in_frag       <= 1'b0;
       frag_keep     <= 1'b0;
       tap_count     <= '0;
@@ -106,6 +126,9 @@ module rfc_ingest (
       wait_pass     <= 1'b0;
       bank          <= 1'b0;
     end else begin
+      ready       <= ready_next;
+      refuse_zero <= ~block_idle | wait_pass | (accept_tap & last_tap & frag_keep);
+
       if (accept_first) begin
         in_frag   <= 1'b1;
         frag_keep <= keep_new;
