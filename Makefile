@@ -1,0 +1,88 @@
+BUILD_DIR    := build/flow
+NUM_CORES    ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL_FILES    ?= $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
+SYNTH_SDC    := constraints/rfc_func.sdc
+FLOW_SDC     := constraints/rfc_flow.sdc
+
+include tools/tools.mk
+
+# LAYOUT
+WORK_HOME := $(abspath $(BUILD_DIR)/orfs)
+RESULTS   := $(WORK_HOME)/results/asap7/rfc/base
+FLOW_HOOKS := flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
+  flow/pdn.tcl flow/layer_rc.tcl flow/scan_stitch.tcl $(wildcard constraints/*.sdc)
+
+# Flops without a scan twin, negative-edge flops and latches stay out of repair too.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DHLx* DLLx*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  DONT_USE_CELLS="$(DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+STAGE_DEF = env IN=$(1).odb OUT=$(1).def $(PNR) flow/write_def.tcl > $(1).def.log 2>&1
+
+.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan clean-layout
+
+synth: $(SYNTH_NETLIST)
+
+# A new netlist or constraint starts the layout again from its first step.
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	rm -rf $(RESULTS) $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(wildcard constraints/*.sdc) $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(FLOW_SDC))" > $@
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_HOOKS)
+	$(ORFS) do-floorplan
+	$(call STAGE_DEF,$(RESULTS)/2_floorplan)
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call STAGE_DEF,$(RESULTS)/3_3_place_gp)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call STAGE_DEF,$(RESULTS)/3_place)
+
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
+	$(ORFS) do-3_6_place_repair_timing
+	$(call STAGE_DEF,$(RESULTS)/3_6_place_repair_timing)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) STAGE=$(1)
+
+place: $(RESULTS)/3_6_place_repair_timing.odb
+	$(call REPORT,3_3_place_gp)
+	$(call REPORT,3_6_place_repair_timing)
+
+# CHECKS
+CHECK = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=check_$(1) STAGE=3_3_place_gp MODE_SDC=$(abspath constraints/rfc_$(1).sdc)
+
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(call CHECK,func)
+	$(call CHECK,shift)
+
+EQ_STAGE   ?= 3_3_place_gp
+EQ_NETLIST  = $(RESULTS)/$(EQ_STAGE).v
+
+$(RESULTS)/%.v: $(RESULTS)/%.odb
+	env IN=$< OUT=$@ $(PNR) flow/write_netlist.tcl > $@.log 2>&1
+
+EARLY_DEF ?= $(RESULTS)/3_3_place_gp.def
+early: $(EARLY_DEF)
+	signoff run signoff/rfc.toml --early $(EARLY_DEF) --out $(BUILD_DIR)/early
+
+PLACED ?= $(RESULTS)/3_6_place_repair_timing.odb
+check-floorplan: $(PLACED)
+	env DB=$(PLACED) CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl
+
+clean-layout:
+	rm -rf $(WORK_HOME)
