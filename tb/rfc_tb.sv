@@ -1232,7 +1232,7 @@ module rfc_tb;
   task automatic test_stalls();
     int workload;
     int order;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 80000;
     load_case("workload", workload);
     load_case("order", order);
     power_on();
@@ -1269,7 +1269,7 @@ module rfc_tb;
     names = '{"edge_window_w0", "edge_window_w447", "edge_window_header", "fit_limits", "scale",
               "fp_edges_before", "fp_edges_at_threshold", "fp_edges_empty", "fp_edges_noise_end",
               "fp_edges_inside_noise", "threshold"};
-    watchdog_cycles = 200000;
+    watchdog_cycles = 100000;
     foreach (names[i]) begin
       load_case(names[i], ids[i]);
     end
@@ -1287,6 +1287,7 @@ module rfc_tb;
         reg_expect(REG_STATUS, (case_status[ids[i]] | predicted_status) & ~STATUS_FIT_LIMIT, "after clearing FIT_LIMIT");
       end
     end
+    $display("FIGURE report_cycles %0d", max_report_cycles);
   endtask
 
   task automatic test_sessions();
@@ -1420,7 +1421,7 @@ module rfc_tb;
     logic found_clear;
     logic found_set;
     logic previous;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 60000;
     load_case("n1", n1);
     power_on();
 
@@ -1587,7 +1588,7 @@ module rfc_tb;
     logic [31:0] data;
     logic [31:0] written;
     realtime acknowledged_ns;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 60000;
     load_case("workload", workload);
     load_case("n1", n1);
     power_on();
@@ -1727,7 +1728,7 @@ module rfc_tb;
     logic [31:0] new_value;
     logic done;
     realtime start_ns;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 60000;
     load_case("n1", n1);
     power_on();
     cor_noise = 1'b1;
@@ -1836,7 +1837,7 @@ module rfc_tb;
     int workload;
     logic [31:0] data;
     logic done;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 130000;
     load_case("n1", n1);
     load_case("workload", workload);
     power_on();
