@@ -35,7 +35,7 @@ module rfc_regport_tb;
 
   initial begin
     clk_cfg = 1'b0;
-    #($urandom_range(3999));
+    repeat ($urandom_range(3999)) #1;
     forever begin
       #(CFG_HALF) clk_cfg = ~clk_cfg;
     end
@@ -45,7 +45,10 @@ module rfc_regport_tb;
   initial begin
     clk_core = 1'b0;
     forever begin
-      #(CORE_HALF + $urandom_range(1));
+      #(CORE_HALF);
+      if ($urandom_range(1) != 0) begin
+        #1;
+      end
       if (core_clock_run) begin
         clk_core = ~clk_core;
       end else begin
@@ -384,7 +387,7 @@ module rfc_regport_tb;
     if (core) begin
       rst_core_pin_n = 1'b0;
     end
-    #(cycles * 2 * CFG_HALF);
+    repeat (2 * cycles) #(CFG_HALF);
     rst_cfg_pin_n  = 1'b1;
     rst_core_pin_n = 1'b1;
   endtask
@@ -400,7 +403,7 @@ module rfc_regport_tb;
       host_access(1'b1, EST_THRESHOLD, new_value, unused, completed);
       begin
         @(negedge clk_cfg);
-        #(delay_ps);
+        repeat (delay_ps) #1;
         pulse_reset(cfg, core, cycles);
       end
     join
