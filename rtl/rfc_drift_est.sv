@@ -13,7 +13,7 @@ module rfc_drift_est (
   output logic              done,
   output logic [15:0]       angle,
   output logic [31:0]       magnitude,
-  output logic signed [8:0] delta,
+  output logic signed [9:0] delta,
   output logic              fit_limit
 );
 

@@ -8,7 +8,7 @@ module rfc_fit_divider (
   input  logic [31:0]       m_prompt,   // M(0)
   input  logic [31:0]       m_late,     // M(+1)
   output logic              done,
-  output logic signed [8:0] delta,
+  output logic signed [9:0] delta,
   output logic              fit_limit
 );
 
@@ -139,11 +139,14 @@ module rfc_fit_divider (
       remainder <= 34'(num_abs);
       hold      <= zero | beyond;
       fit_limit <= ~zero & beyond;
-      // Both limits, +256 and -256, leave 0x100 in the nine bits of delta.
-      delta     <= (zero || !beyond) ? 9'sd0 : -9'sd256;
+      if (zero || !beyond) begin
+        delta <= 10'sd0;
+      end else begin
+        delta <= negative ? -10'sd256 : 10'sd256;
+      end
     end else if (!hold) begin
       remainder <= remainder_next;
-      delta     <= negative ? (delta <<< 2) - 9'(digit) : (delta <<< 2) + 9'(digit);
+      delta     <= negative ? (delta <<< 2) - 10'(digit) : (delta <<< 2) + 10'(digit);
     end
   end
 
