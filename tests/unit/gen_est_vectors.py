@@ -142,9 +142,7 @@ class Writer:
         return path
 
 
-# ---------------------------------------------------------------------------
 # CASE BUILDERS
-# ---------------------------------------------------------------------------
 
 def acc_for(scaled, shift):
     """Running-sum taps that scale back to the given s' exactly."""

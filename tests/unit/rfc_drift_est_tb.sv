@@ -6,6 +6,7 @@ module rfc_drift_est_tb;
   localparam int RECORD     = 1 + X_TAPS + 2 * S_TAPS + 5;
   localparam int MAX_CASES  = 1024;
   localparam int BUDGET     = 100;
+  localparam int ACTIVE     = 90;     // gated cycles of one estimate, start and stream included
   localparam logic [31:0] MAGIC = 32'h45535431;
   localparam logic [31:0] END   = 32'h45535445;
 
@@ -54,6 +55,36 @@ module rfc_drift_est_tb;
   initial begin
     clk = 1'b0;
     forever #5 clk = ~clk;
+  end
+
+  // CLOCK GATES
+  // Edges of every gated clock of the estimator, outside reset.
+  logic        gated_clock;
+  int unsigned gated_edges;
+
+  assign gated_clock = dut.gclk_shift | dut.gclk_s | dut.gclk_x_near | dut.gclk_x_far
+                     | dut.g_corr[0].u_corr.gclk_ii | dut.g_corr[0].u_corr.gclk_qq
+                     | dut.g_corr[0].u_corr.gclk_qi | dut.g_corr[0].u_corr.gclk_iq
+                     | dut.g_corr[0].u_corr.gclk_acc_re | dut.g_corr[0].u_corr.gclk_acc_im
+                     | dut.g_corr[1].u_corr.gclk_ii | dut.g_corr[1].u_corr.gclk_qq
+                     | dut.g_corr[1].u_corr.gclk_qi | dut.g_corr[1].u_corr.gclk_iq
+                     | dut.g_corr[1].u_corr.gclk_acc_re | dut.g_corr[1].u_corr.gclk_acc_im
+                     | dut.g_corr[2].u_corr.gclk_ii | dut.g_corr[2].u_corr.gclk_qq
+                     | dut.g_corr[2].u_corr.gclk_qi | dut.g_corr[2].u_corr.gclk_iq
+                     | dut.g_corr[2].u_corr.gclk_acc_re | dut.g_corr[2].u_corr.gclk_acc_im
+                     | dut.u_cordic.g_lag[0].gclk | dut.u_cordic.g_lag[1].gclk
+                     | dut.u_cordic.g_lag[2].gclk | dut.u_cordic.gclk_z
+                     | dut.u_fit.gclk_num | dut.u_fit.gclk_den | dut.u_fit.gclk_triple
+                     | dut.u_fit.gclk_quotient;
+
+  initial begin
+    gated_edges = 0;
+  end
+
+  always @(posedge gated_clock) begin
+    if (rst_n === 1'b1) begin
+      gated_edges++;
+    end
   end
 
   // BOOKKEEPING
@@ -120,6 +151,11 @@ module rfc_drift_est_tb;
     shift = vectors[base][3:0];
     gap   = 32'(vectors[base][15:8]);
 
+    if (gated_edges != 0) begin
+      fail($sformatf("%0d gated clock edges while idle", gated_edges));
+    end
+    gated_edges = 0;
+
     start       = 1'b1;
     scale_shift = shift;
     start_cycle = cycle;
@@ -177,6 +213,10 @@ module rfc_drift_est_tb;
 
     pending = 1'b0;
     checked++;
+    if (gated_edges != ACTIVE) begin
+      fail($sformatf("case %0d: %0d gated clock edges in the run, expected %0d", number, gated_edges, ACTIVE));
+    end
+    gated_edges = 0;
     if (angle !== angle_expected[15:0] || magnitude !== magnitude_expected ||
         delta !== status_expected[9:0] || fit_limit !== status_expected[31]) begin
       fail({$sformatf("case %0d: angle %h magnitude %0d delta %0d limit %b", number, angle, magnitude,
@@ -239,7 +279,8 @@ module rfc_drift_est_tb;
     holding = 1'b0;
     pending = 1'b0;
     idle(3);
-    rst_n = 1'b1;
+    rst_n       = 1'b1;
+    gated_edges = 0;
     idle(BUDGET + 10);
     drive_case(case_count / 2, X_TAPS - 1);
     check_case(case_count / 2);
