@@ -8,6 +8,7 @@
     "rtl/rfc_coef_rom.sv",
     "rtl/rfc_rot_dir.sv",
     "rtl/rfc_tap_stream.sv",
+    "rtl/rfc_skid_buffer.sv",
     "rtl/rfc_ingest.sv",
     "rtl/rfc_frag_buffer.sv",
     "rtl/rfc_sequencer.sv",
@@ -29,16 +30,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "clk_cfg", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rfc_tb",
-    "files": ["tb/rfc_tb.sv"],
+    "files": [
+      "tb/rfc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -57,9 +80,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/rfc_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rfc_func.sdc"]},
-  "goal": {"figure": "report_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rfc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "report_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

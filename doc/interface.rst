@@ -110,13 +110,12 @@ Correlator bus
 
 A tap transfers in each ``clk_core`` cycle in which ``cor_valid`` and ``cor_ready`` are both high. A fragment is 512 transfers, tap 0 first, and ``cor_first`` and the header are high and valid with tap 0 only. The correlator must hold ``cor_data``, ``cor_first`` and the header while ``cor_valid`` is high and ``cor_ready`` low.
 
-``cor_ready`` is low in these cases:
+``cor_ready`` comes straight from a flop, and every west input goes straight into a flop, because the west budgets leave no time for logic at the edge. The block takes beats into a two-entry input buffer and decides on them there. A first tap that must wait stays in the buffer, so ``cor_ready`` falls once the buffer is full, which is one or two transfers after that first tap. A first tap waits in these cases:
 
-- while the core reset is asserted, and in the cycles before its synchronizer releases;
-- when the beat offered is tap 0 of a fragment k >= 1 of the running session and the combining pass of fragment k-1 has not started yet (pacing);
-- when the beat offered is tap 0 of a fragment 0 and the block is not idle (an earlier pass still writing back, the previous CIR still streaming, or the previous report not yet accepted).
+- it is tap 0 of a fragment k >= 1 of the running session and the combining pass of fragment k-1 has not started yet (pacing);
+- it is tap 0 of a fragment 0 and the block is not idle (an earlier pass still writing back, the previous CIR still streaming, or the previous report not yet accepted).
 
-Once tap 0 of a fragment has been accepted, ``cor_ready`` stays high for its taps 1 to 511.
+Once a waiting first tap has left the buffer, ``cor_ready`` rises and stays high for the rest of the fragment while the correlator keeps ``cor_valid`` high. ``cor_ready`` is low while the core reset is asserted and until its synchronizer releases.
 
 A beat with ``cor_first`` high always starts a new fragment. If the previous fragment had fewer than 512 taps, it is discarded and the sticky ``FRAME`` bit is set, and its session becomes invalid. Beats with ``cor_first`` low that follow a complete fragment are accepted and discarded, and also set ``FRAME``. A fragment whose number is not the one expected (k = 0, or the number after the last one accepted, below N) is accepted, discarded and sets ``ORDER``, and its session becomes invalid until the next fragment 0. A fragment 0 always starts a new session, abandoning one that is incomplete. An invalid or abandoned session streams no CIR and gives no report.
 

@@ -190,7 +190,7 @@ For each fragment k the sequencer runs these steps:
 5. For the final fragment, the detector watches the write-back and reports, and once the write-back has ended the output streams the CIR.
 
 Ingest pacing and order
-  The first tap of fragment k >= 1 is accepted only once step 3 for fragment k-1 has ended, so that the pass of fragment k-1 is running. Its last tap then cannot arrive before that pass is near its end, and the report bound holds for back-to-back fragments. The first tap of a fragment 0 is accepted only once the block is idle: every earlier pass has written back, the previous session's CIR has streamed out and its report has been accepted. A fragment whose number is not the one expected is accepted on the bus and discarded, the sticky ``ORDER`` status bit is set, and the session becomes invalid until the next fragment 0. A fragment 0 always abandons an incomplete session and starts a new one. An invalid session produces no CIR and no report.
+  The first tap of fragment k >= 1 leaves the ingest's input buffer only once step 3 for fragment k-1 has ended, so that the pass of fragment k-1 is running. Its last tap then cannot arrive before that pass is near its end, and the report bound holds for back-to-back fragments. The first tap of a fragment 0 leaves the buffer only once the block is idle: every earlier pass has written back, the previous session's CIR has streamed out and its report has been accepted. A fragment whose number is not the one expected is accepted on the bus and discarded, the sticky ``ORDER`` status bit is set, and the session becomes invalid until the next fragment 0. A fragment 0 always abandons an incomplete session and starts a new one. An invalid session produces no CIR and no report.
 
 Budgets
   With the estimator at 100 cycles, the parameters at 20, the pass at 512 and about 30 cycles of lane and accumulator latency, the sustained period is about 662 cycles (limit 700). The report leaves at most about 120 + 512 + 30 + 30 = 692 cycles after the final fragment's last tap (limit 850), plus up to 30 cycles while the previous pass drains.

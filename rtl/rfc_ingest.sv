@@ -60,6 +60,34 @@ module rfc_ingest (
 
   logic [7:0] cfg_frag_count;
 
+  // INPUT BUFFER
+  // Every west input lands in a flop and cor_ready is a flop, because the west budgets leave no time
+  // for logic between the bus and the block. A first tap that must wait is held here.
+  logic         beat_valid;
+  logic         beat_ready;
+  logic [127:0] beat_data;
+  logic         beat_first;
+  logic [7:0]   beat_frag;
+  logic [15:0]  beat_phase;
+  logic [15:0]  beat_drift;
+  logic         buffer_ready;
+
+  rfc_skid_buffer #(
+    .WIDTH (169)
+  ) u_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_en   (test_en),
+    .in_valid  (cor_valid),
+    .in_ready  (buffer_ready),
+    .in_data   ({cor_drift, cor_phase, cor_frag, cor_first, cor_data}),
+    .out_valid (beat_valid),
+    .out_ready (beat_ready),
+    .out_data  ({beat_drift, beat_phase, beat_frag, beat_first, beat_data})
+  );
+
+  assign cor_ready = buffer_ready;
+
   // FRAGMENT AND SESSION STATE
   logic       in_frag;        // taps 1 to 511 still to come
   logic       frag_keep;      // current fragment goes to the bank
@@ -77,47 +105,29 @@ module rfc_ingest (
   logic keep_new;
   logic stall;
 
-  assign is_zero  = (cor_frag == 8'd0);
-  assign is_next  = session_valid & ~(in_frag & frag_keep) & (cor_frag == next_k) & (next_k < cfg_frag_count);
+  assign is_zero  = (beat_frag == 8'd0);
+  assign is_next  = session_valid & ~(in_frag & frag_keep) & (beat_frag == next_k) & (next_k < cfg_frag_count);
   assign keep_new = is_zero | is_next;
 
   // PACING
   // Fragment 0 waits for an idle block, and the expected fragment waits until its predecessor's pass runs.
-  assign stall = cor_first & (is_zero ? (~block_idle | wait_pass) : (is_next & wait_pass));
+  assign stall = beat_first & (is_zero ? (~block_idle | wait_pass) : (is_next & wait_pass));
 
-  // READY
-  // The west budgets leave almost no time from the bus to cor_ready, so ready is mostly a flop. Between
-  // fragments it drops for one cycle to look at the offered beat before taking it. Inside a fragment only a
-  // fragment 0 can be refused, so only a zero test of cor_frag lies between the bus and cor_ready.
-  logic ready;
-  logic ready_next;
-  logic refuse_zero;
+  // ACCEPT
   logic accept;
   logic accept_first;
   logic accept_tap;
   logic last_tap;
 
-  assign cor_ready    = rst_n & ready & ~(cor_first & is_zero & refuse_zero);
-  assign accept       = cor_valid & cor_ready;
-  assign accept_first = accept & cor_first;
-  assign accept_tap   = accept & ~cor_first & in_frag;
+  assign beat_ready   = ~(beat_first & stall);
+  assign accept       = beat_valid & beat_ready;
+  assign accept_first = accept & beat_first;
+  assign accept_tap   = accept & ~beat_first & in_frag;
   assign last_tap     = (tap_count == 9'd511);
-
-  always_comb begin
-    if (accept_first) begin
-      ready_next = 1'b1;
-    end else if (in_frag & ~(accept_tap & last_tap)) begin
-      ready_next = 1'b1;
-    end else begin
-      ready_next = cor_valid & ~accept & ~stall;
-    end
-  end
 
   // FRAGMENT STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready         <= 1'b0;
-      refuse_zero   <= 1'b1;
       in_frag       <= 1'b0;
       frag_keep     <= 1'b0;
       tap_count     <= '0;
@@ -126,16 +136,13 @@ module rfc_ingest (
       wait_pass     <= 1'b0;
       bank          <= 1'b0;
     end else begin
-      ready       <= ready_next;
-      refuse_zero <= ~block_idle | wait_pass | (accept_tap & last_tap & frag_keep);
-
       if (accept_first) begin
         in_frag   <= 1'b1;
         frag_keep <= keep_new;
         tap_count <= 9'd1;
         if (keep_new) begin
-          next_k        <= cor_frag + 8'd1;
-          bank          <= cor_frag[0];
+          next_k        <= beat_frag + 8'd1;
+          bank          <= beat_frag[0];
           session_valid <= 1'b1;
         end else begin
           session_valid <= 1'b0;
@@ -164,7 +171,7 @@ module rfc_ingest (
       set_frame <= 1'b0;
     end else begin
       set_order <= accept_first & ~keep_new;
-      set_frame <= (accept_first & in_frag) | (accept & ~cor_first & ~in_frag);
+      set_frame <= (accept_first & in_frag) | (accept & ~beat_first & ~in_frag);
     end
   end
 
@@ -216,9 +223,9 @@ module rfc_ingest (
   );
 
   always_ff @(posedge gclk_header) begin
-    frag_k     <= cor_frag;
-    frag_phase <= cor_phase;
-    frag_drift <= cor_drift;
+    frag_k     <= beat_frag;
+    frag_phase <= beat_phase;
+    frag_drift <= beat_drift;
   end
 
   // TAP PIPELINE
@@ -235,9 +242,9 @@ module rfc_ingest (
       tap_word  <= '0;
     end else begin
       tap_valid <= (accept_first & keep_new) | (accept_tap & frag_keep);
-      tap_odd   <= ~cor_first & tap_count[0];
-      tap_last  <= ~cor_first & last_tap;
-      tap_word  <= cor_first ? 8'd0 : tap_count[8:1];
+      tap_odd   <= ~beat_first & tap_count[0];
+      tap_last  <= ~beat_first & last_tap;
+      tap_word  <= beat_first ? 8'd0 : tap_count[8:1];
     end
   end
 
@@ -254,7 +261,7 @@ module rfc_ingest (
 
     rfc_clock_gate u_cg_in (
       .clk     (clk),
-      .en      ((accept & ((frag_keep & cfg_mask[a]) | cor_first)) | ~rst_n),
+      .en      ((accept & ((frag_keep & cfg_mask[a]) | beat_first)) | ~rst_n),
       .test_en (test_en),
       .gclk    (gclk_in)
     );
@@ -267,7 +274,7 @@ module rfc_ingest (
     );
 
     always_ff @(posedge gclk_in) begin
-      slice_in <= cor_data[32*a +: 32];
+      slice_in <= beat_data[32*a +: 32];
     end
 
     always_ff @(posedge gclk_even) begin

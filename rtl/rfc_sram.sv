@@ -15,7 +15,10 @@ module rfc_sram (
   logic         ce_q;
   logic         we_q;
   logic [7:0]   addr_q;
-  logic [127:0] wdata_q;
+  logic [63:0]  wdata_lo_q;
+  logic [63:0]  wdata_hi_q;
+  logic [63:0]  rdata_lo_q;
+  logic [63:0]  rdata_hi_q;
   logic         read_q;
   logic         read_qq;
   logic         rvalid_q;
@@ -51,8 +54,8 @@ module rfc_sram (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ce_q    <= 1'b0;
-      read_q  <= 1'b0;
-      read_qq <= 1'b0;
+      read_q   <= 1'b0;
+      read_qq  <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
       ce_q     <= req;
@@ -68,11 +71,11 @@ module rfc_sram (
   end
 
   always_ff @(posedge gclk_wdata_lo) begin
-    wdata_q[63:0] <= wdata[63:0];
+    wdata_lo_q <= wdata[63:0];
   end
 
   always_ff @(posedge gclk_wdata_hi) begin
-    wdata_q[127:64] <= wdata[127:64];
+    wdata_hi_q <= wdata[127:64];
   end
 
   // MACRO
@@ -81,7 +84,7 @@ module rfc_sram (
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),
-    .wd_in   (wdata_q),
+    .wd_in   ({wdata_hi_q, wdata_lo_q}),
     .rd_out  (rd_out)
   );
 
@@ -101,13 +104,14 @@ module rfc_sram (
   );
 
   always_ff @(posedge gclk_rdata_lo) begin
-    rdata[63:0] <= rd_out[63:0];
+    rdata_lo_q <= rd_out[63:0];
   end
 
   always_ff @(posedge gclk_rdata_hi) begin
-    rdata[127:64] <= rd_out[127:64];
+    rdata_hi_q <= rd_out[127:64];
   end
 
+  assign rdata  = {rdata_hi_q, rdata_lo_q};
   assign rvalid = rvalid_q;
 
 endmodule

@@ -54,6 +54,17 @@ module rfc_top #(
     .rst_n     (rst_n)
   );
 
+  // The handshake outputs take their own copy of the reset, so the port gating is not behind the
+  // buffer tree of a reset that reaches every flop.
+  logic port_rst_n;
+
+  rfc_reset_sync u_rst_port (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n     (port_rst_n)
+  );
+
   rfc_reset_sync u_rst_cfg (
     .clk       (clk_cfg),
     .rst_in_n  (rst_cfg_n),
@@ -226,7 +237,7 @@ module rfc_top #(
     .set_frame         (set_frame)
   );
 
-  assign cor_ready = cor_ready_ingest & rst_n;
+  assign cor_ready = cor_ready_ingest & port_rst_n;
 
   // SEQUENCER
   logic               est_start;
@@ -548,7 +559,7 @@ module rfc_top #(
     .pending          (fp_pending)
   );
 
-  assign fp_valid = fp_valid_detect & rst_n;
+  assign fp_valid = fp_valid_detect & port_rst_n;
 
   // OUTPUT
   logic cir_valid_out;
@@ -571,6 +582,6 @@ module rfc_top #(
     .pending    (out_pending)
   );
 
-  assign cir_valid = cir_valid_out & rst_n;
+  assign cir_valid = cir_valid_out & port_rst_n;
 
 endmodule
