@@ -138,6 +138,8 @@ module rfc_drift_est (
   end
 
   // VECTORING
+  // angle and magnitude come straight from the vectoring registers, which hold them until the
+  // next run's sums are final, long after the next start.
   logic             magnitudes_final;
   logic [2:0][31:0] lag_magnitude;
 
