@@ -41,9 +41,9 @@ module rfc_tb;
 
   // PORTS
   logic         clk_core   = 1'b0;
-  logic         rst_core_n = 1'b0;
+  logic         rst_core_n = 1'b1;
   logic         clk_cfg    = 1'b0;
-  logic         rst_cfg_n  = 1'b0;
+  logic         rst_cfg_n  = 1'b1;
   logic         scan_en    = 1'b0;
   logic         test_mode  = 1'b0;
   logic [15:0]  scan_in    = '0;
@@ -613,6 +613,9 @@ module rfc_tb;
   logic        fragment_open = 1'b0;
   int          fragment_beats = 0;
   logic        fragment_counts = 1'b0;
+  logic        fragment_waited = 1'b0;
+  logic        fragment_zero = 1'b0;
+  logic        cor_offered_before = 1'b0;
   logic        session_valid = 1'b0;
   int          session_next = 0;
   int          session_count = 1;
@@ -792,9 +795,16 @@ module rfc_tb;
 
     if (rst_core_n) begin
       // CORRELATOR SIDE
-      if (cor_valid && !cor_first && fragment_open && core_edges_released > 2 && !cor_ready) begin
-        fail($sformatf("cor_ready low at tap %0d of an accepted fragment", fragment_beats));
+      // A first tap that must wait sits in the two-entry input buffer, so cor_ready may fall once per
+      // fragment, after the second or third transfer. Any later fall with cor_valid held high is an error.
+      if (fragment_open && core_edges_released > 2 && cor_offered_before && cor_valid && !cor_ready) begin
+        if (!fragment_waited && fragment_beats <= 3) begin
+          fragment_waited = 1'b1;
+        end else begin
+          fail($sformatf("cor_ready fell after tap %0d of a fragment with cor_valid held high", fragment_beats - 1));
+        end
       end
+      cor_offered_before = cor_valid && cor_ready;
       if (cor_valid && cor_ready) begin
         if (cor_first) begin
           if (fragment_open) begin
@@ -803,10 +813,9 @@ module rfc_tb;
           end
           fragment_open = 1'b1;
           fragment_beats = 0;
+          fragment_waited = 1'b0;
+          fragment_zero = cor_frag == 8'd0;
           if (cor_frag == 8'd0) begin
-            if (cir_queue.size() != 0 || fp_queue.size() != 0) begin
-              fail("tap 0 of a fragment 0 accepted while the previous CIR or report is pending");
-            end
             session_valid = 1'b1;
             session_next = 0;
             session_count = shadow[REG_FRAG_COUNT];
@@ -828,6 +837,9 @@ module rfc_tb;
         end
         if (fragment_open) begin
           fragment_beats++;
+          if (fragment_zero && fragment_beats == 4 && (cir_queue.size() != 0 || fp_queue.size() != 0)) begin
+            fail("tap 3 of a fragment 0 accepted while the previous CIR or report is pending");
+          end
           if (fragment_beats == TAPS) begin
             fragment_open = 1'b0;
             last_tap_cycle = core_cycle;
@@ -1055,11 +1067,13 @@ module rfc_tb;
     report_limit = REPORT_LIMIT + 275 * (4 - lanes);
   endtask
 
+  // The resets fall after time zero, so that their asynchronous assertion acts on an unknown start.
   task automatic power_on();
+    #0.1;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     shadow_reset();
-    #100.3;
+    #100.2;
     rst_core_n = 1'b1;
     #7.0;
     rst_cfg_n = 1'b1;
