@@ -1,4 +1,3 @@
-# Run as: gatesyn tools/synth.tcl OUT_DIR TOP SDC RTL_FILES..
 lassign $argv out_dir top sdc
 set rtl_files [lrange $argv 3 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM

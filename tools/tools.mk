@@ -16,3 +16,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) constraints/rfc_common.sdc tools/syn
 	  $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) rfc_top $(SYNTH_SDC) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# EQUIVALENCE
+EQ_DIR = $(BUILD_DIR)/eqcheck
+
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	NUM_CORES=$(NUM_CORES) tools/eqcheck.sh $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_STAGES) $(PLATFORM_DIR) $(RTL_FILES)

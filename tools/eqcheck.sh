@@ -1,0 +1,69 @@
+#!/bin/sh
+# Usage: tools/eqcheck.sh OUT_DIR NETLIST STAGES PLATFORM_DIR RTL_FILES..
+set -eu
+out=$(realpath -m "$1")
+netlist=$(realpath "$2")
+stages=$(realpath "$3")
+platform=$4
+shift 4
+root=$(pwd)
+
+rm -rf "$out"
+mkdir -p "$out/in"
+
+libs=""
+for vt in LVT RVT SLVT; do
+  for lib in "$platform"/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*; do
+    case $lib in *SIMPLE*250407*) continue ;; esac
+    libs="$libs $lib"
+  done
+done
+libs="$libs $platform/lib/NLDM/fakeram_256x128.lib"
+
+# Reference from the RTL, without the scan outputs that only the layout drives.
+lib_args=""
+for lib in $libs; do lib_args="$lib_args --lib $lib"; done
+(cd "$root" && gatesyn ref --top rfc_top $lib_args --blackbox fakeram_256x128 \
+  --remove-port scan_out --findings "$out/in/ref.findings" -o "$out/in/ref.v" "$@") \
+  > "$out/ref.log" 2>&1
+
+# The layout netlist loses its scan outputs the same way; scan_en is held at 0 below.
+perl -0777 -pe 's/(module rfc_top\s*\([^)]*?)(,\s*scan_out\b|\bscan_out\s*,)/$1/s;
+                s/^(\s*)output \[15:0\] scan_out;/$1wire [15:0] scan_out;/m' \
+  "$netlist" > "$out/in/net.v"
+cp -r "$stages" "$out/in/stages"
+
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$out/in/ref.findings"; then
+  golden_x=dont_care
+fi
+
+lib_list=$(printf "'%s', " $libs | sed 's/, $//')
+cat > "$out/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'rfc_top'
+verilog_design2_top: 'rfc_top'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk_core', 'clk_cfg']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: ${NUM_CORES:-8}
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+cd "$out"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+if [ "$status" -ne 0 ]; then
+  echo "equivalence check failed with exit $status (only 0 passes)"
+  exit 1
+fi
