@@ -5,11 +5,14 @@ RTL_FILES    ?= $(shell python3 -c "import json; print(*json.load(open('design.j
 SYNTH_SDC    := constraints/rfc_func.sdc
 FLOW_SDC     := constraints/rfc_flow.sdc
 
+WORK_HOME    := $(abspath $(BUILD_DIR)/orfs)
+RESULTS      := $(WORK_HOME)/results/asap7/rfc/base
+EQ_STAGE     ?= 3_3_place_gp
+EQ_NETLIST   := $(RESULTS)/$(EQ_STAGE).v
+
 include tools/tools.mk
 
 # LAYOUT
-WORK_HOME := $(abspath $(BUILD_DIR)/orfs)
-RESULTS   := $(WORK_HOME)/results/asap7/rfc/base
 FLOW_HOOKS := flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
   flow/pdn.tcl flow/layer_rc.tcl flow/scan_stitch.tcl $(wildcard constraints/*.sdc)
 
@@ -69,9 +72,6 @@ CHECK = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(call CHECK,func)
 	$(call CHECK,shift)
-
-EQ_STAGE   ?= 3_3_place_gp
-EQ_NETLIST  = $(RESULTS)/$(EQ_STAGE).v
 
 $(RESULTS)/%.v: $(RESULTS)/%.odb
 	env IN=$< OUT=$@ $(PNR) flow/write_netlist.tcl > $@.log 2>&1

@@ -5,8 +5,26 @@ estimate_parasitics -placement
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 10 -format end -corner slow -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap} -corner slow -digits 1
+
+# WORST PATHS
+# Each line gives the three largest steps of the path, cell or wire, with their delay in ps.
+puts "\nWorst setup paths at the slow corner"
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack -corner slow] {
+  set steps {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set arrival [get_property $point arrival]
+    if {$previous ne ""} {
+      lappend steps [list [expr {$arrival - $previous}] [get_full_name [get_property $point pin]]]
+    }
+    set previous $arrival
+  }
+  set largest [lrange [lsort -real -decreasing -index 0 $steps] 0 2]
+  puts [format "%8.1f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts "          [join [lmap step $largest { format {%.0f %s} {*}$step }] {, }]"
+}
 
 # WORST ENDPOINT BY UNIT
 set worst {}
