@@ -1,0 +1,40 @@
+#!/bin/sh
+# Usage: tools/xprop.sh [OUT_DIR [SEED]]
+set -eu
+out=${1:-build/checks/xprop}
+seed=${2:-1}
+rm -rf "$out"
+mkdir -p "$out"
+
+python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$out/rtl.f"
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+[ -f "$cells" ] || { echo "no cell model $cells"; exit 1; }
+
+failed=0
+run() {
+  name=$1
+  shift
+  status=0
+  timeout 600 poppy sim --threads 4 -f "$out/rtl.f" tb/rfc_tb.sv tb/models/fakeram_256x128.sv \
+    scripts/xprop_monitor.sv -v "$cells" --top rfc_xprop_monitor --timescale 1ns/1ps \
+    +period_ns=0.943 "$@" > "$out/$name.log" 2>&1 || status=$?
+  bench=$(grep -E "^BENCH (PASS|FAIL)" "$out/$name.log" | tail -1)
+  samples=$(grep -E "^XPROP:" "$out/$name.log" | tail -1)
+  if [ "$status" -eq 0 ] && [ "$bench" = "BENCH PASS" ] && echo "$samples" | grep -q ", 0 unknown$"; then
+    echo "pass  $name: $bench, $samples"
+  else
+    echo "FAIL  $name (exit $status): ${bench:-no bench verdict}, ${samples:-no samples}"
+    grep -E "ERROR|FATAL|[Ee]rror" "$out/$name.log" | head -5
+    failed=1
+  fi
+}
+
+# FOUR STATES FROM UNKNOWN
+run reset_both +test=reset_both
+run workload +test=workload
+
+# TWO STATES FROM A RANDOM START
+run reset_both_random +test=reset_both --two-state=random:$seed --two-state-module rfc_top
+run workload_random +test=workload --two-state=random:$seed --two-state-module rfc_top
+
+exit $failed
