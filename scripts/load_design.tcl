@@ -1,0 +1,24 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach threshold {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${threshold}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+
+# A placed or routed database is read as DEF, and a netlist is linked against the LEF alone.
+set design $::env(DESIGN)
+if {![file readable $design]} {
+  error "cannot read $design"
+}
+switch -glob -- $design {
+  *.def { read_def $design }
+  *.v {
+    read_verilog $design
+    link_design rfc_top
+  }
+  default { error "$design is neither DEF nor Verilog" }
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+  error "$design holds no instances"
+}
