@@ -78,7 +78,7 @@ $(RESULTS)/%.v: $(RESULTS)/%.odb
 
 EARLY_DEF ?= $(RESULTS)/3_3_place_gp.def
 early: $(EARLY_DEF)
-	signoff run signoff/rfc.toml --early $(EARLY_DEF) --out $(BUILD_DIR)/early
+	signoff run signoff/rfc.toml --early $(EARLY_DEF) --out $(BUILD_DIR)/early -j $(NUM_CORES)
 
 PLACED ?= $(RESULTS)/3_6_place_repair_timing.odb
 check-floorplan: $(PLACED)

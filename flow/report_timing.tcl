@@ -44,3 +44,34 @@ foreach unit [lsort [dict keys $worst]] {
   lassign [dict get $worst $unit] slack pin
   puts [format "%-24s %8.1f  %s" $unit $slack $pin]
 }
+
+# CELLS BY UNIT
+set units {}
+set thresholds {}
+set cell_area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top)"}]
+  regsub {\[.*} $unit {} unit
+  dict incr units $unit
+  regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> threshold
+  dict incr thresholds $threshold
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set cells [tcl::mathop::+ {*}[dict values $units]]
+puts [format "\nStandard cells %d, %.0f um2" $cells $cell_area]
+dict for {threshold count} $thresholds {
+  puts [format "  %-3s %6d  %5.1f%%" $threshold $count [expr {100.0 * $count / $cells}]]
+}
+set rows {}
+dict for {unit count} $units {
+  lappend rows [list $unit $count]
+}
+foreach row [lsort -integer -decreasing -index 1 $rows] {
+  puts [format "  %-20s %6d" {*}$row]
+}
