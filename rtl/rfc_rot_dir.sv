@@ -83,8 +83,12 @@ module rfc_rot_dir (
       z    <= {residue, 4'd0};
       quad <= start_quad;
     end else begin
-      z                 <= z_next;
-      dir[2*step +: 2]  <= {dir_odd, dir_even};
+      z <= z_next;
+      for (int pair = 0; pair < 8; pair++) begin
+        if (step == 3'(pair)) begin
+          dir[2*pair +: 2] <= {dir_odd, dir_even};
+        end
+      end
     end
   end
 
