@@ -117,14 +117,14 @@ A tap transfers in each ``clk_core`` cycle in which ``cor_valid`` and ``cor_read
 
 Once a waiting first tap has left the buffer, ``cor_ready`` rises and stays high for the rest of the fragment while the correlator keeps ``cor_valid`` high. ``cor_ready`` is low while the core reset is asserted and until its synchronizer releases.
 
-A beat with ``cor_first`` high always starts a new fragment. If the previous fragment had fewer than 512 taps, it is discarded and the sticky ``FRAME`` bit is set, and its session becomes invalid. Beats with ``cor_first`` low that follow a complete fragment are accepted and discarded, and also set ``FRAME``. A fragment whose number is not the one expected (k = 0, or the number after the last one accepted, below N) is accepted, discarded and sets ``ORDER``, and its session becomes invalid until the next fragment 0. A fragment 0 always starts a new session, abandoning one that is incomplete. An invalid or abandoned session streams no CIR and gives no report.
+A beat with ``cor_first`` high always starts a new fragment. If the previous fragment had fewer than 512 taps, it is discarded and its session becomes invalid, and ``FRAME`` is set when that next first tap is accepted. That first tap then also sets ``ORDER`` unless it is a fragment 0, since no other number is expected in an invalid session. Beats with ``cor_first`` low that follow a reset or a complete fragment are accepted and discarded, and also set ``FRAME``. A fragment whose number is not the one expected (k = 0, or the number after the last one accepted, below N) is accepted, discarded and sets ``ORDER``, and its session becomes invalid until the next fragment 0. A fragment with k >= 1 that arrives when no session is open, after a reset or after a complete session, therefore sets ``ORDER``. A fragment 0 always starts a new session, abandoning one that is incomplete. An invalid or abandoned session streams no CIR and gives no report.
 
 East interfaces
 ---------------
 
 The CIR of a valid session streams after its final pass: 512 beats, tap 0 first, with ``cir_last`` on tap 511. ``cir_data``, ``cir_last`` and ``cir_valid`` hold while ``cir_ready`` is low. Backpressure may be held for any time, and the block then accepts no new fragment 0 until the stream has ended.
 
-The report of a valid session is one transfer, in the cycle where ``fp_valid`` and ``fp_ready`` are high. ``fp_found``, ``fp_index`` and ``fp_frac`` hold while ``fp_valid`` is high. The report is raised as soon as the detector has decided, which is before the CIR stream begins. The first-path position is ``fp_index`` - ``fp_frac`` / 256 taps. The report leaves at most 850 clk_core cycles after the final fragment's last tap was accepted, when ``fp_ready`` is high.
+The report of a valid session is one transfer, in the cycle where ``fp_valid`` and ``fp_ready`` are high. ``fp_found``, ``fp_index`` and ``fp_frac`` hold while ``fp_valid`` is high. The report is raised as soon as the detector has decided, which is before the CIR stream begins. The first-path position is ``fp_index`` - ``fp_frac`` / 256 taps. ``fp_valid`` rises at most 850 clk_core cycles after the cycle in which the final fragment's last tap transferred on the bus, whatever ``fp_ready`` does.
 
 The two east channels are independent, and either may be accepted first.
 
@@ -208,19 +208,19 @@ Addresses are word addresses on ``cfg_addr``. Unused addresses read as zero and 
      - [0] busy, [8] FIT_LIMIT, [9] ORDER, [10] FRAME
      - RO, W1C
      - 0
-     - busy while a session is running or its outputs are pending; sticky errors
+     - busy, and the sticky error bits
    * - 0x0A
      - ``LAST_RESIDUAL``
      - [15:0] residual phase, [25:16] delta
      - RO
      - 0
-     - last estimated fragment: angle of C(0) - P, and delta
+     - last estimator run: angle of C(0) - P, and delta
    * - 0x0B
      - ``LAST_MAGNITUDE``
      - [31:0]
      - RO
      - 0
-     - last estimated fragment: M(0)
+     - last estimator run: M(0)
    * - 0x0C
      - ``LAST_FP``
      - [8:0] index, [23:16] fraction, [31] found
@@ -228,20 +228,26 @@ Addresses are word addresses on ``cfg_addr``. Unused addresses read as zero and 
      - 0
      - last report
 
+Clamps and the ignored write of 0 read the register's field bits only, and bits outside the field are dropped. ``EST_WINDOW`` written as 0x200 therefore stores 0, and ``FRAG_COUNT`` written as 0x100 is ignored.
+
+``STATUS`` busy is high while a session is open or the block is not idle. A session is open from the acceptance of its fragment 0's first tap until its last fragment has been taken in whole, or until it is abandoned or made invalid. The block is idle when every pass has written back, the last CIR has streamed out and the last report has been accepted.
+
+``LAST_RESIDUAL`` and ``LAST_MAGNITUDE`` are written at the end of every estimator run, and ``FIT_LIMIT`` is set by every run that hits the fit limit. This includes runs whose M(0) is not above ``EST_THRESHOLD``, so that the header's P and Dp are applied, and runs in a session that is later abandoned or made invalid.
+
 Collisions and ordering
 -----------------------
 
-- A write to a configuration register during a session changes the register at once, and takes effect at the next fragment 0. A read returns the register, not the session's copy.
+- A write to a configuration register during a session changes the register at once, and takes effect at the next fragment 0. A read returns the register, not the session's copy. The session's copy is taken when a fragment 0's first tap leaves the input buffer, so a write that reaches the core while that tap waits in the buffer applies to the new session.
 - A status read while a sticky bit is being set returns the value before or after the set, either one. A write of one to a sticky bit in the same cycle as a new set leaves the bit set.
 - Fragment numbers out of order, repeated or missing make the session invalid, as above. A session that never receives its last fragment stays open until the next fragment 0 or a core reset.
 - N = 1 combines fragment 0 alone, with no estimate. N = 255 runs to the end with the running-sum scaling at 2 + ceil(log2 k).
 - Estimator taps outside 0 to 511 read as zero, so a window near either end of the fragment is legal. Interpolator taps outside 0 to 511 read as zero too.
-- A noise window that runs past tap 511 sums only the taps that exist and still divides by 2^L. A search tap is only tested once the noise window has ended, so a search window that starts inside the noise window starts in effect at its end. A search window with SE below SS tests no tap.
+- A noise window that runs past tap 511 sums only the taps that exist and still divides by 2^L. A search tap is only tested once the noise window has ended, so a search window that starts inside the noise window starts in effect at its end. A search window with SE below SS tests no tap. A noise window that runs past tap 511 leaves no tap to test, and tap 0 is never tested, so neither that sum nor the fraction rule for n = 0 can be seen at the ports.
 - Backpressure on either east channel holds that channel only. A new fragment 0 waits until both have finished.
 
 Resets
 ------
 
-- A core reset (``rst_core_n`` low) clears every core register to its reset value, abandons any session, and drops ``cor_ready``, ``cir_valid`` and ``fp_valid`` at once. The SRAM contents are kept but are no longer valid. A register access in progress waits, and completes after the core leaves reset.
+- A core reset (``rst_core_n`` low) clears every core register to its reset value, abandons any session, and drops ``cor_ready``, ``cir_valid`` and ``fp_valid`` at once. The SRAM contents are kept but are no longer valid. A register access that the host side still holds is taken again by the core once it leaves reset, because the request level stays up and the payload is held. A write whose ``cfg_ack`` rises after the core reset ends therefore leaves the written value. A write whose ``cfg_ack`` rises before or during the core reset was carried out before the reset, so the register ends at its reset value. A read acknowledged during the reset returns the value from before it, and a read taken again after the reset returns the value after it.
 - A ``clk_cfg`` reset (``rst_cfg_n`` low) drops ``cfg_ack`` at once and withdraws the request level. If the core had already seen the request, it completes the access with the held payload and then lowers its acknowledge. The core function is not disturbed.
 - Either reset must be held for at least 16 ``clk_cfg`` cycles (64 ns). The first access after a reset may be offered in the first cycle after the reset pin rises, and waits until the synchronizers have released.

@@ -3,7 +3,7 @@ Pika-RFC block plan
 
 Pika-RFC combines the partial channel impulse responses (CIRs) of a multi-millisecond ranging session. Each fragment brings 512 complex taps for each of four antennas. We align every fragment to the running sum in delay and phase, add it into one accumulator SRAM per antenna, and after the last fragment stream the combined CIR east and report the first path. The block is one flat ASAP7 hard macro, closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with eight 256x128 single-port SRAMs. The chip has one combiner, which serves its four receive antennas.
 
-This document is the specification of the block. The ports and registers, the handshakes and the outcome of every collision are in the interface specification (``interface.rst``). The reference model in ``model/`` follows this document bit for bit.
+This document is the specification of the block. The ports and registers, the handshakes and the outcome of every collision are in the Pika-RFC interface specification. The reference model follows this document bit for bit.
 
 Data flow
 ---------
@@ -55,13 +55,13 @@ Running-sum scaling
   For fragment k >= 1 the running sum holds k fragments. s'[n] = sat_16(ACC0[n] >>> (2 + ceil(log2 k))), for I and Q separately (shift 2 at k = 1, 10 at k = 129 to 254). A rotated tap reaches 76,324, which the extra bit keeps below 2^15 for k a power of two.
 
 Correlation
-  For l in -1, 0, +1 and n = W to W+63: C(l) = sum of x[n+d0+l] conj(s'[n]), with x the new fragment's antenna-0 taps and x[t] = 0 for t outside 0 to 511. Re = xI sI + xQ sQ, Im = xQ sI - xI sQ. Products are exact 16 x 16 and the sums are held in 40 bits, which cannot overflow (|Re| <= 2^37).
+  For l in -1, 0, +1 and n = W to W+63: C(l) = sum of x[n+d0+l] conj(s'[n]), with x the new fragment's antenna-0 taps and x[t] = 0 for t outside 0 to 511. Re = xI sI + xQ sQ, Im = xQ sI - xI sQ. Products are exact 16 x 16 and the sums are held in 40 bits, which cannot overflow (\|Re\| <= 2^37).
 
 Vectoring CORDIC
-  Angles are held in 20 bits, 2^20 being a full circle. ATAN[i] = round(atan(2^-i) 2^20 / 2 pi) = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5 for i = 0 to 15. The input is X = Re C >>> 8 and Y = Im C >>> 8 in 32 bits. If X < 0 then x = -X, y = -Y and z = 2^19, else x = X, y = Y and z = 0. For i = 0 to 13: if y >= 0 then x += y >>> i, y -= x >>> i (both from the old x and y), z += ATAN[i], else x -= y >>> i, y += x >>> i, z -= ATAN[i]. The magnitude M(l) is the final x (about 1.647 |C| / 256, unsigned 32 bits). The angle is z modulo 2^20, taken as its upper 16 bits.
+  Angles are held in 20 bits, 2^20 being a full circle. ATAN[i] = round(atan(2^-i) 2^20 / 2 pi) = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5 for i = 0 to 15. The input is X = Re C >>> 8 and Y = Im C >>> 8 in 32 bits. If X < 0 then x = -X, y = -Y and z = 2^19, else x = X, y = Y and z = 0. For i = 0 to 13: if y >= 0 then x += y >>> i, y -= x >>> i (both from the old x and y), z += ATAN[i], else x -= y >>> i, y += x >>> i, z -= ATAN[i]. The magnitude M(l) is the final x (about 1.647 \|C\| / 256, unsigned 32 bits). The angle is z modulo 2^20, taken as its upper 16 bits.
 
 Three-point fit
-  num = M(+1) - M(-1) and den = 2 (2 M(0) - M(-1) - M(+1)). If num = 0, delta = 0. Otherwise, if den <= 0 or |num| >= den, the peak lies at or beyond a neighbour lag, so delta = +256 or -256 by the sign of num and the sticky ``FIT_LIMIT`` status bit is set. Otherwise delta = sign(num) floor(256 |num| / den), in -255 to +255. delta is in 1/256 tap.
+  num = M(+1) - M(-1) and den = 2 (2 M(0) - M(-1) - M(+1)). If num = 0, delta = 0. Otherwise, if den <= 0 or \|num\| >= den, the peak lies at or beyond a neighbour lag, so delta = +256 or -256 by the sign of num and the sticky ``FIT_LIMIT`` status bit is set. Otherwise delta = sign(num) floor(256 \|num\| / den), in -255 to +255. delta is in 1/256 tap.
 
 Applied phase and delay
   Fragment 0 uses theta = P and D = Dp. A later fragment uses theta = angle of C(0) and D = 256 d0 + delta when M(0) > EST_THRESHOLD, and theta = P and D = Dp otherwise. The comparison is strict, so a window that lies wholly outside the fragment (C(0) = 0, whose CORDIC angle is meaningless) never applies an estimate at the reset threshold of zero. The residual phase angle - P and delta are kept for debug. delta takes 10 bits, since +256 and -256 do not fit in 9. D is held in 17 bits.
@@ -158,6 +158,8 @@ Interpolator
        - 63
        - -2
 
+  Rows 1, 2, 14 and 15 sum to 63 or 65 instead of 64, a gain error of about 1.6% at those four phases, which we accept.
+
 Round
   r = sat_16(round(y / 64)), rounding to nearest with ties away from zero: (y + 32) >>> 6 for y >= 0, and -((-y + 32) >>> 6) for y < 0.
 
@@ -174,12 +176,12 @@ Output shift
   For the programmed shift S (0 to 16): o = sat_16(v) when S = 0, else o = sat_16((v + 2^(S-1)) >>> S), computed without overflow. This rounds to nearest with ties toward plus infinity. A masked antenna gives o = 0.
 
 First path
-  m[n] = sum over enabled antennas of |oI| + |oQ|, with |-32768| = 32768 (19 bits). With the noise window start NS and length 2^L, SUM = sum of m[n] for n in NS to NS + 2^L - 1 (taps beyond 511 count as absent), and the threshold is T16 = (SUM x F) >> L, in 1/16, where F is the unsigned 8.4 factor. Tap n is tested when it lies in the search window (SS to SE, inclusive) and n >= NS + 2^L, so the noise window has ended. The first tested tap with 16 m[n] > T16 is the first path: ``fp_found`` = 1 and ``fp_index`` = n. Its fraction is measured back from tap n: f = 0 when n = 0 or 16 m[n-1] > T16, else f = min(255, floor(256 (16 m[n] - T16) / (16 (m[n] - m[n-1])))). The reported position is ``fp_index`` - ``fp_frac`` / 256 taps, so a fraction of zero always means tap n. If no tested tap crosses, the report has ``fp_found`` = 0, ``fp_index`` = 0 and ``fp_frac`` = 0.
+  m[n] = sum over enabled antennas of \|oI\| + \|oQ\|, with \|-32768\| = 32768 (19 bits). With the noise window start NS and length 2^L, SUM = sum of m[n] for n in NS to NS + 2^L - 1 (taps beyond 511 count as absent), and the threshold is T16 = (SUM x F) >> L, in 1/16, where F is the unsigned 8.4 factor. Tap n is tested when it lies in the search window (SS to SE, inclusive) and n >= NS + 2^L, so the noise window has ended. The first tested tap with 16 m[n] > T16 is the first path: ``fp_found`` = 1 and ``fp_index`` = n. Its fraction is measured back from tap n: f = 0 when n = 0 or 16 m[n-1] > T16, else f = min(255, floor(256 (16 m[n] - T16) / (16 (m[n] - m[n-1])))). The reported position is ``fp_index`` - ``fp_frac`` / 256 taps, so a fraction of zero always means tap n. If no tested tap crosses, the report has ``fp_found`` = 0, ``fp_index`` = 0 and ``fp_frac`` = 0.
 
 Sequencing
 ----------
 
-A session is N fragments (1 to 255), numbered 0 to N-1 in order. The configuration registers are copied when a fragment 0's first tap is accepted, and that copy serves the whole session: ingest, lanes, accumulators, detector and output.
+A session is N fragments (1 to 255), numbered 0 to N-1 in order. The configuration registers are copied when a fragment 0's first tap is accepted, and that copy serves the whole session: ingest, lanes, accumulators, detector and output. A first tap counts as accepted when it leaves the ingest's input buffer, which can be a few cycles after its transfer on the bus.
 
 For each fragment k the sequencer runs these steps:
 
@@ -194,6 +196,150 @@ Ingest pacing and order
 
 Budgets
   With the estimator at 100 cycles, the parameters at 20, the pass at 512 and about 30 cycles of lane and accumulator latency, the sustained period is about 662 cycles (limit 700). The report leaves at most about 120 + 512 + 30 + 30 = 692 cycles after the final fragment's last tap (limit 850), plus up to 30 cycles while the previous pass drains.
+
+Pipeline
+--------
+
+The latencies below are in clk_core cycles and come from the RTL. A latency of n means that a result is valid n cycles after the cycle in which its input was valid.
+
+Input buffer and ingest
+  Every west input goes into the two-entry input buffer (``rfc_skid_buffer``), and ``cor_ready`` is that buffer's own flop. A beat that transfers in cycle c is at the head of the buffer in c+1 and leaves it in the same cycle, unless it is a first tap that must wait. Ingest registers it into its antenna slice in c+2. For every odd tap the bank write is requested in c+2, the SRAM wrapper registers it in c+3, and the macro writes at the end of c+3. Each SRAM of the bank is written every other cycle, one word for two taps. The last tap of a fragment raises ``frag_done`` in c+2, and the sequencer holds the fragment as pending from c+3.
+
+Tap stream
+  ``rfc_tap_stream`` reads a run of consecutive tap positions from one bank. The first tap is on ``tap_data`` 5 cycles after the start: one cycle to load the position, three for the read through the SRAM channel registers, and one for the realignment register. Each word is read once, at its even tap or at the first tap of a run that starts on an odd one, so one SRAM read serves two taps. Positions outside 0 to 511 issue no read and give zero. A pass streams 515 taps of all four antennas. An estimator run streams 66 taps of antenna 0 and leaves the upper SRAM of the bank idle.
+
+Drift estimator
+  The estimator and the ACC0 running-sum stream are started together by the sequencer, and ``done`` comes 94 cycles after ``start``, which is 89 cycles after the first x tap.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - cycle after start
+       - step
+     * - 5 to 70
+       - x taps x[W+d0-1] to x[W+d0+64] from the tap stream
+     * - 7 to 70
+       - s taps ACC0[W] to ACC0[W+63], s tap j with x tap j+2
+     * - 8 to 71
+       - s' scaled and saturated to 16 bits
+     * - 9 to 72
+       - products of the three lags, each 16 x 16 product formed as two 16 x 8 halves (the s' low byte unsigned, the high byte signed)
+     * - 10 to 73
+       - 40-bit sums, final in cycle 73
+     * - 74 to 88
+       - three iterative vectoring CORDICs, one step a cycle for 14 steps, then ``done`` of the CORDIC
+     * - 89 to 94
+       - fit: numerator and denominator, three times the denominator, four radix-4 digits of the restoring divider, then ``done``
+
+Sequencer parameters
+  After the estimator's ``done``, or when a fragment 0 is taken, the sequencer registers theta and D in one cycle, then m, p and the coefficient set in the next, and starts ``rfc_rot_dir``. That unit runs the rotation-direction CORDIC two steps a cycle for eight cycles and raises its ``done`` one cycle later, and the pass is launched in the cycle after that. The pass therefore starts 12 cycles after the estimate, against the 20 allowed in the sequencing steps.
+
+Lane
+  The lane's output is valid 12 cycles after the tap that completes its window.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - cycle
+       - stage
+     * - 1
+       - window of four taps, ``window_valid``
+     * - 2
+       - eight 16 x 8 products (four taps, I and Q)
+     * - 3
+       - four-way sums in 26 bits
+     * - 4
+       - round to 16 bits and the quadrant pre-rotation
+     * - 5 to 12
+       - rotation CORDIC, two iterations a stage over eight stages
+
+Accumulator
+  An even tap from the lane waits one cycle for its odd partner. In a merging pass the read of the word goes out with the even tap and returns, registered, three cycles later. The sum is written two cycles after the odd tap. Reads and writes therefore take alternate cycles of the single port. The written taps go to the detector as the write-back stream, each 4 cycles after the lane produced it, and ``wb_last`` comes with tap 511. The pass ends one cycle later.
+
+First-path detector
+  Each write-back tap passes capture, the output shift, the antenna magnitudes and the sum m in four stages. Three delay stages then hold m back until the threshold of the last noise tap is ready, since the threshold needs the noise sum and two more stages for the product (two 27 x 6 partial products, then their sum and the shift). The compare stage decides 8 cycles after the deciding tap's write-back. ``fp_valid`` rises one cycle later when the fraction is 0 or no tap crossed, and 19 cycles after the write-back when the fraction has to be divided (nine steps of a restoring divider).
+
+Output
+  The output starts the cycle after ``wb_last`` of the final pass. It issues one read of all four accumulators every other cycle, and each word gives two taps through one pair of shifters per antenna. The first beat is valid 8 cycles after the start, and with ``cir_ready`` high the last of the 512 beats is valid 519 cycles after the start. An 8-tap FIFO covers the round trip from a read decision to the beat, so ``cir_ready`` backpressure only stops new reads and never one already issued.
+
+Register crossing
+  The host side raises ``req_level`` at the first clk_cfg edge that sees ``cfg_req``. The core synchronizes it in two edges, takes the access in the next cycle (write, or the read value into ``rdata_hold``) and raises ``ack_level`` one cycle later. The host side synchronizes that in two clk_cfg edges and raises ``cfg_ack`` at the next. The ``test=reset_cfg`` run measured 30.0 ns from ``cfg_req`` to ``cfg_ack`` low for a write, with the testbench's host.
+
+Cycle budget
+------------
+
+The figures are printed by the top-level testbench on the RTL. The fragment period and the report latency follow from the pipeline above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+     - limit
+     - source
+   * - fragment period, back to back
+     - 642
+     - 700
+     - ``test=workload``
+   * - report, workload (first path at tap 199)
+     - 373
+     - 850
+     - ``test=workload``
+   * - report, worst of the edge cases (no tap tested, decided at tap 511)
+     - 559
+     - 850
+     - ``test=edges``, case ``fp_edges_noise_end``
+   * - report, back to back with the first path at tap 511
+     - 685
+     - 850
+     - derived below
+
+In a back-to-back session the pass of fragment k-1 starts in cycle L. It keeps the accumulators busy for 536 cycles: 5 to the first tap, 514 more to the last of the 515 taps, 12 in the lane, 4 to the last write-back and one to end the pass. Fragment k's first tap leaves the input buffer in L+1, so its last tap transfers in L+511 at the earliest and the fragment is pending from L+514. Its estimator starts when the pass ends, in L+536, and its own pass starts 94 + 12 cycles later, in L+642. This is the measured period.
+
+For the report we count from T, the cycle in which the final fragment's last tap transfers, to the rise of ``fp_valid``. Back to back, T is L+511, so the estimator can start only at T + 25, when the previous pass ends, and the final pass starts at T + 25 + 94 + 12 = T + 131. Tap n of that pass is written back at T + 131 + 5 + 3 + 12 + 4 + n = T + 155 + n, and the report follows 19 cycles later, at T + 174 + n. This gives 373 at tap 199, as measured, and 685 at tap 511. The margin against 850 is 165 cycles. A session of one fragment needs no estimate and no wait, so its report leaves at T + 58 + n, or T + 48 + n when no tap crosses. That gives the 559 cycles of ``fp_edges_noise_end``, whose search ends at tap 511.
+
+Lane count
+----------
+
+Synthesis of the first integrated RTL gave 61,102 cells at LANES = 4 (``runs/place_01.rst``). The synthesis of RTL 5f4f665 gave 60,550, split by unit as below (``runs/place_02.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - estimator (``u_est``)
+     - 13,774
+     - 1,328
+   * - lane, each of four
+     - 5,954
+     - 758
+   * - detector (``u_fp``)
+     - 5,643
+     - 836
+   * - output (``u_out``)
+     - 4,930
+     - 1,728
+   * - fragment buffer (``u_fb``)
+     - 2,595
+     - 1,240
+   * - accumulator 0, with the running-sum stream
+     - 1,630
+     - 623
+   * - accumulators 1 to 3, each
+     - 1,358 to 1,376
+     - 526
+   * - ingest
+     - 1,502
+     - 763
+   * - sequencer, registers, register port, reset synchronizers and glue
+     - 2,555
+     - 500
+
+In the synthesis report by module of the current RTL, which no run record holds yet, each SRAM wrapper with its channel registers is about 430 cells of its unit. A two-lane build would drop two lanes (11,908 cells) and add the antenna selection in front of the lanes and a second pass in the sequencer, a few hundred cells, so we estimate it at about 49,000 cells.
+
+We keep LANES = 4. With fragments arriving back to back, two lanes must run two passes per fragment, so a two-antenna session keeps both lanes about as busy as a four-antenna one and the two-lane power target (at most 60% of four-lane power) could not be met, while the report margin shrinks. The locked ceiling of 100,000 cells holds either way. Only LANES = 4 is implemented in the RTL, where the parameter sets the ID register alone.
 
 Clocks, resets and modes
 ------------------------
@@ -213,14 +359,193 @@ Clocks, resets and modes
 
 The two clocks are asynchronous. The register crossing is a request level and an acknowledge level through ``rfc_sync``, with address, write data and read data held and qualified by them, and bounded by set_max_delay of one clk_core period with hold cut.
 
+The crossing is the only path between the clocks. The payload (write flag, address and write data) is loaded in the same clk_cfg edge that raises ``req_level``, and the core samples it only in the cycle after its synchronizer shows the request, at least two clk_core edges later. ``rdata_hold`` is loaded in the access cycle, one cycle before ``ack_level`` rises, and the host side samples it only once its own synchronizer shows the acknowledge. A bound of 943 ps in both directions (set_max_delay with -ignore_clock_latency) therefore settles every payload bit before the level that qualifies it can be seen, and hold is cut because the receiver only samples held values.
+
 Each reset asserts at once in ``rfc_reset_sync`` and releases on the second edge of its own clock. Logic behind it acts on the synchronized reset synchronously. While a domain is in reset its ports accept nothing: ``cor_ready``, ``cir_valid``, ``fp_valid`` and ``cfg_ack`` are low. The minimum length of either reset is 16 clk_cfg cycles (64 ns), which covers its synchronizer and the other side's handshake synchronizer.
 
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_core_n`` alone
+     - Every core flop takes its reset value at the next clk_core edge, and the session is abandoned. ``cor_ready``, ``cir_valid`` and ``fp_valid`` fall at once, because they are ANDed with a reset copy of their own. The SRAMs keep their contents, which are no longer valid. ``ack_level`` is cleared, so a register access that the host side still holds is taken again after the release.
+   * - ``rst_cfg_n`` alone
+     - ``cfg_ack`` falls at once and ``req_level`` at the next clk_cfg edge. The held payload stays, so the core completes an access that it has already taken and then drops ``ack_level``. After the release the host side issues no request for two edges, until its acknowledge synchronizer shows the core's real level.
+   * - both
+     - Each side clears as above. The payload, the core's sample of it and ``rdata_hold`` have no reset, so neither reset can change a value that the other side may still be reading.
+
+The longest loop that a reset must clear is the handshake across the clocks. From a clk_cfg reset, the request level falls within one clk_cfg cycle, the core clears its acknowledge about three clk_core cycles later, and the host side needs two more clk_cfg edges to see it, about four clk_cfg cycles in all. The minimum of 16 clk_cfg cycles covers this four times over, and it covers the two-edge release of both synchronizers.
+
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high, both clocks run at 10 ns, every clock gate is open through its test enable, and ``test_mode`` takes the reset synchronizers out so that the reset pins act directly. In ``func`` both are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - case analysis
+     - port delays
+   * - func
+     - ``rfc_func.sdc``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - west 380 ps, east 470 ps, north 1.8 ns on clk_cfg
+   * - shift
+     - ``rfc_shift.sdc``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - 2.0 ns on every port
+   * - layout
+     - ``rfc_flow.sdc``
+     - none
+     - as func
+
+Layout times the functional clocks with both test inputs free, so that the scan paths from flop to flop get hold repair as well. In ``func`` the reset pins are bounded to the synchronizers' clear pins by set_max_delay of 943 ps, and removal is not checked there because the synchronizer releases on its own clock. In ``shift`` the reset pins drive the logic directly and are timed as inputs.
 
 Clock gating
 ------------
 
-Every pipeline stage of every lane, the ingest slices of each antenna, the estimator, the output, the detector and the SRAM channel registers sit behind ``rfc_clock_gate``. A stage's enable is the previous stage's valid flop ANDed with the lane's mask bit, and the synchronized reset is ORed into every gate enable. Valid and handshake flops are not gated, so a stage can always clear its valid. One gate drives at most 64 flops. At least 90% of the flops must be gated.
+Every pipeline stage of every lane, the ingest slices of each antenna, the estimator, the output, the detector and the SRAM channel registers sit behind ``rfc_clock_gate``. A stage's enable is the previous stage's valid flop ANDed with the lane's mask bit, and the synchronized reset is ORed into every gate enable except the three below. Valid and handshake flops are not gated, so a stage can always clear its valid. One gate drives at most 64 flops. At least 90% of the flops must be gated.
+
+Three gates keep the reset out of their enable, because a reset load would move a value that crosses the clock boundary while the other side may be sampling it:
+
+- the payload gate in ``rfc_cfg_port`` (enable ``issue``), so that a clk_cfg reset leaves the payload of an access that the core has already taken;
+- the payload sample in ``rfc_regs`` (enable ``take``), so that a core reset never samples the payload while the host side may be loading a new one;
+- ``rdata_hold`` in ``rfc_regs`` (enable on a read access), because the host side may still be taking the word when a core reset arrives.
+
+These flops start unknown and are read only after an access has loaded them.
+
+The gating check (``scripts/gated_flops.tcl``) traces each flop's clock back to a gate or a port. On the synthesized netlist of the current RTL and after its global placement in the CI flow it finds 10,975 of 11,293 flops (97.2%) behind 252 gates, with at most 64 flops on one gate. The 318 ungated flops are valid, handshake and control flops, 310 on clk_core and 8 on clk_cfg. No run record holds these figures yet.
+
+Scan
+----
+
+Synthesis maps every flop to a DFFHQN of its scan-ready kind, and layout swaps each one for the SDFH of the same drive and threshold after the floorplan (``flow/scan_swap.tcl``). The asynchronous-clear flops of the reset synchronizers have no scan twin and stay off the chains. After global placement ``flow/scan_stitch.tcl`` stitches sixteen chains by location:
+
+- chains 0 to 14 take the clk_core flops in columns from west to east, split evenly, and each runs north up the west half of its column and back down the east half, so that both of its ends lie near the scan pins on the south edge;
+- chain 15 takes the clk_cfg flops alone, so no chain crosses between the clocks and no lockup latch is needed;
+- a chain never ends on the first stage of a synchronizer;
+- each chain ends in a buffer to its ``scan_out`` pin.
+
+SDFH has only a QN output, and each flop's scan input takes the previous flop's QN, so every flop inverts. A chain of odd length therefore returns its input inverted at ``scan_out``. In the current CI layout chains 0 to 14 hold 747 or 748 flops and chain 15 holds 77. ``scan_en`` reaches the 11,289 scan flops through a buffer tree that repair builds.
+
+Power
+-----
+
+Every gate enable comes from a valid flop, so while the block is idle every gate is shut. The idle floor is then the clock tree up to the 252 gate cells, the 318 ungated flops, the SRAM clock pins and leakage. The estimator is gated outside its run.
+
+The lane mask of the session closes every per-antenna part of a masked antenna for the whole session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated by the mask
+   * - ingest
+     - the antenna's input and pairing slices, loaded only with a fragment's first beat
+   * - fragment buffer
+     - FB1 and FB3 writes and reads and their channel registers when antennas 2 and 3 are both masked, and the antenna's tap slice
+   * - lane
+     - every stage of the lane
+   * - accumulator
+     - every read, write and channel register
+   * - detector
+     - the antenna's capture and shifted-tap registers, and the magnitudes of antennas 2 and 3, loaded once at the start
+   * - output
+     - the antenna's capture registers, the FIFO half of an antenna pair that is wholly masked, and the output register half of that pair, loaded with zeros once at the start
+
+The power ratios (idle and two lanes against four-lane full load) are not measured yet.
+
+Floorplan
+---------
+
+The outline is set by ``flow/config.mk``. The core is 1.6 times as wide as it is tall (``CORE_ASPECT_RATIO`` 0.625) at 54% starting utilization, counted as standard cells and SRAMs together, with a margin of 1.08 um to the die on every side. The synthesis of ``runs/place_02.rst`` gave 19,976 um2 with the SRAMs, so the core needs 19,976 / 0.54 = 36,990 um2, which is 243.3 x 152.0 um before the flow rounds it to rows and sites. The run's core is 244.5 x 152.8 um, and the die 246.7 x 154.9 um. After repair the placed cells and SRAMs fill 56.7% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - from
+   * - SRAM (``fakeram_256x128``)
+     - 16.72 x 84.0 um, pins on M4 along one long edge
+     - LEF
+   * - channel between the two macros of a pair
+     - 14.0 um
+     - ``flow/macros.tcl``
+   * - gap between the backs of two pairs
+     - 2.16 um (two halos of 1.08 um)
+     - ``flow/macros.tcl``, ``MACRO_PLACE_HALO``
+   * - SRAM row
+     - 4 x (2 x 16.72 + 14.0) + 3 x 2.16 = 196.24 um
+     - derived
+   * - west column (ingest) and east column (output, detector)
+     - (244.5 - 196.24) / 2 = 24.1 um each
+     - derived
+   * - north and south strips
+     - (152.8 - 84.0) / 2 = 34.4 um each, less or more by up to 1.08 um
+     - derived
+
+``flow/macros.tcl`` finds the eight SRAMs by their instance paths and places them west to east as FB0, FB2, FB1, FB3, ACC0, ACC1, ACC2 and ACC3. The left macro of each pair is mirrored (MY) and the right one is R0, so both pin edges face the channel between them, which is meant for the wrapper's address, write-data and read-data registers. The row is centred east to west. It is placed on the cell row nearest the middle whose height is also on the M4 track grid (both meet every 2.16 um), so that every SRAM pin sits on a track. This is why the two strips can differ by up to 2.16 um. We plan lanes 0 and 1 in the north strip and lanes 2 and 3 in the south strip, each from its fragment-buffer channel east to its accumulator channel, and the estimator in the south strip and the ingest column. The flow sets no regions, so this is where the placer is expected to put them, not a fence. The SRAM obstruction covers M1 to M4 only, so buses cross the row on M5 to M7. ``flow/taps.tcl`` adds a tap cell to every short row piece in the channels that the tap step left bare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - ports
+   * - west
+     - 171
+     - ``cor_*``
+   * - east
+     - 151
+     - ``cir_*``, ``fp_*``
+   * - north
+     - 75
+     - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
+   * - south
+     - 36
+     - ``clk_core`` and ``rst_core_n`` within 4 um of the middle, ``scan_*``, ``test_mode``
+
+The core clock and reset enter in the middle of the south edge, under the SRAM row, so that the tree starts equally far from both halves.
+
+The grid is built by ``flow/pdn.tcl``. Signals route on M2 to M7, and the clock on M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - straps over the cells and the SRAMs, dropping to the SRAMs' M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 10.8
+     - straps
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - straps at the chip grid's pitch, the block's supply pins
+
+The V6 and V8 arrays are spread to cut pitches of 0.078 um and 0.114 um, because the default arrays break the via spacing and GDS wire rules. Static IR drop is not measured yet. Each SRAM is modelled at 1.5 mW while active.
+
+The SRAM clock pins are planned to hang on the register tree about 60 ps ahead of the channel flops that drive them at SS, which is about 30 ps at FF, where the buffers are faster and the SRAM's hold of 50 ps (55 ps with the 10% derate of its typical-only view) is not. The advance pays for most of that hold and adds to the read path. The channels keep room for hold buffers on the rest. The clock tree is not built yet, so none of this is measured.
+
+Size and thresholds
+-------------------
+
+The locked ceiling is 100,000 cells, and the planned size about 50,000. The placed design of ``runs/place_02.rst`` holds 64,547 standard cells, 9,960 um2 with taps, port and repair buffers. SLVT is at most 28% of the cells. The SLVT check (``scripts/slvt_share.tcl``) gives 1.1% of 60,956 cells on the synthesized netlist of the current RTL and 4.6% of 63,951 cells after its global placement in the CI flow, and ``runs/place_02.rst`` records 8.6% after repair. LVT is unrestricted.
 
 Unit interfaces
 ---------------
