@@ -307,7 +307,7 @@ module rfc_top #(
   );
 
   assign block_idle = seq_idle & ~fp_pending & ~out_pending;
-  assign busy       = session_open | ~block_idle;
+  assign busy       = session_open | frag_done | ~block_idle;
 
   // FRAGMENT BUFFER
   logic         tap_valid;
