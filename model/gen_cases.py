@@ -324,6 +324,16 @@ def case_fp_edges_noise_end(rng):
     return writes, fragments, block
 
 
+def case_fp_edges_at_end(rng):
+    # the search window ends on the first crossing, so the last tested tap decides
+    writes, fragments, block = detector_session(rng)
+    _, index, _ = block.outputs[0]["report"]
+    writes = realistic_config(1, search=(0, index))
+    block = run(writes, fragments)
+    assert block.outputs[0]["report"][:2] == (True, index)
+    return writes, fragments, block
+
+
 def case_fp_edges_inside_noise(rng):
     writes, fragments, block = detector_session(rng)
     _, crossing, _ = block.outputs[0]["report"]
@@ -384,6 +394,7 @@ CASES = {
     "fp_edges_empty": (case_fp_edges_empty, 111),
     "fp_edges_noise_end": (case_fp_edges_noise_end, 112),
     "fp_edges_inside_noise": (case_fp_edges_inside_noise, 113),
+    "fp_edges_at_end": (case_fp_edges_at_end, 116),
     "threshold": (case_threshold, 114),
     "order": (case_order, 115),
 }

@@ -1278,11 +1278,11 @@ module rfc_tb;
   endtask
 
   task automatic test_edges();
-    string names [11];
-    int ids [11];
+    string names [12];
+    int ids [12];
     names = '{"edge_window_w0", "edge_window_w447", "edge_window_header", "fit_limits", "scale",
               "fp_edges_before", "fp_edges_at_threshold", "fp_edges_empty", "fp_edges_noise_end",
-              "fp_edges_inside_noise", "threshold"};
+              "fp_edges_inside_noise", "fp_edges_at_end", "threshold"};
     watchdog_cycles = 100000;
     foreach (names[i]) begin
       load_case(names[i], ids[i]);
