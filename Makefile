@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGE_DEF = env IN=$(1).odb OUT=$(1).def $(PNR) flow/write_def.tcl > $(1).def.log 2>&1
 
-.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan clean-layout
+.PHONY: synth floorplan place ir ci-flow eqcheck early check-floorplan clean-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -65,6 +65,10 @@ REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_S
 place: $(RESULTS)/3_6_place_repair_timing.odb
 	$(call REPORT,3_3_place_gp)
 	$(call REPORT,3_6_place_repair_timing)
+
+# Static IR drop of the placed design, with each SRAM at 1.5 mW and default activity elsewhere.
+ir: $(RESULTS)/3_6_place_repair_timing.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/ir_drop.tcl) RUN_LOG_NAME_STEM=ir STAGE=3_6_place_repair_timing
 
 # CHECKS
 CHECK = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=check_$(1) STAGE=3_3_place_gp MODE_SDC=$(abspath constraints/rfc_$(1).sdc)
