@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGE_DEF = env IN=$(1).odb OUT=$(1).def $(PNR) flow/write_def.tcl > $(1).def.log 2>&1
 
-.PHONY: synth floorplan place ir ci-flow eqcheck early check-floorplan clean-layout
+.PHONY: synth floorplan place cts ir ci-flow eqcheck early check-floorplan clean-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -58,13 +58,20 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-3_6_place_repair_timing
 	$(call STAGE_DEF,$(RESULTS)/3_6_place_repair_timing)
 
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call STAGE_DEF,$(RESULTS)/4_cts)
+
 floorplan: $(RESULTS)/2_floorplan.odb
 
-REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) STAGE=$(1)
+REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) STAGE=$(1) STAGE_SDC=$(2)
 
 place: $(RESULTS)/3_6_place_repair_timing.odb
-	$(call REPORT,3_3_place_gp)
-	$(call REPORT,3_6_place_repair_timing)
+	$(call REPORT,3_3_place_gp,2_floorplan.sdc)
+	$(call REPORT,3_6_place_repair_timing,2_floorplan.sdc)
+
+cts: $(RESULTS)/4_cts.odb
+	$(call REPORT,4_cts,4_cts.sdc)
 
 # Static IR drop of the placed design, with each SRAM at 1.5 mW and default activity elsewhere.
 ir: $(RESULTS)/3_6_place_repair_timing.odb

@@ -49,3 +49,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)cts.tcl
+export HOLD_SLACK_MARGIN      = 10

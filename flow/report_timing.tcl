@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(STAGE).odb 2_floorplan.sdc
+load_design $::env(STAGE).odb $::env(STAGE_SDC)
 estimate_parasitics -placement
 
 report_tns -digits 1
