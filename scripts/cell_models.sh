@@ -2,9 +2,9 @@
 # Usage: scripts/cell_models.sh OUT_DIR
 # Writes OUT_DIR/cells.f, the kit's cell models for every threshold as library files.
 set -eu
-out=$1
 models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-mkdir -p "$out"
+mkdir -p "$1"
+out=$(cd "$1" && pwd)
 
 # The kit models only the RVT cells. The LVT and SLVT cells share their function, so each
 # file is copied with the suffix changed. The copies drop the primitives, which the RVT

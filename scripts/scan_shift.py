@@ -116,17 +116,17 @@ def main():
             chains.append(None)
             continue
         members = [where]
-        parity = inversions + 1
+        inverters = inversions
         while True:
             flop_pins = instances[members[-1]][2]
             kind, where, inversions = trace_back(flop_pins.get("SI", ""), drivers, instances)
             if kind == "flop" and where not in on_chain and where not in members:
                 members.append(where)
-                parity += inversions + 1
+                inverters += inversions
                 continue
             name = instances[members[-1]][1]
             if kind == "in" and where == chain:
-                parity += inversions
+                inverters += inversions
                 break
             if kind == "in":
                 faults.append(f"chain {chain}: reaches scan_in[{where}] behind {name}")
@@ -140,14 +140,15 @@ def main():
             chains.append(None)
             continue
         on_chain.update(members)
-        chains.append((len(members), parity % 2))
+        chains.append((len(members), inverters))
 
     # REPORT
     print(f"{len(scan_flops)} scan flops in {netlist}")
-    print("chain  length  inverts")
+    print("chain  flops  inverters  scan_out")
     for chain, entry in enumerate(chains):
         if entry:
-            print(f"{chain:5d}  {entry[0]:6d}  {'yes' if entry[1] else 'no':>7}")
+            flops, inverters = entry
+            print(f"{chain:5d}  {flops:5d}  {inverters:9d}  {'inverted' if (flops + inverters) % 2 else 'direct'}")
         else:
             print(f"{chain:5d}  broken")
     left = [instances[i][1] for i in scan_flops if i not in on_chain]
@@ -162,8 +163,8 @@ def main():
 
 
 def write_bench(path, ports, chains):
-    lengths = ", ".join(str(length) for length, _ in chains)
-    inverts = ", ".join(str(parity) for _, parity in chains)
+    lengths = ", ".join(str(flops) for flops, _ in chains)
+    inverts = ", ".join(str((flops + inverters) % 2) for flops, inverters in chains)
     tied = {"clk_core": "clk", "clk_cfg": "clk", "rst_core_n": "1'b1", "rst_cfg_n": "1'b1",
             "scan_en": "1'b1", "test_mode": "1'b1", "scan_in": "scan_in", "scan_out": "scan_out"}
     connections = []
@@ -176,7 +177,7 @@ def write_bench(path, ports, chains):
             connections.append(f".{name}()")
     with open(path, "w") as file:
         file.write(BENCH.format(chains=len(chains), lengths=lengths, inverts=inverts,
-                                longest=max(length for length, _ in chains),
+                                longest=max(flops for flops, _ in chains),
                                 connections=",\n    ".join(connections)))
 
 
