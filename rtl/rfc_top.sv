@@ -127,7 +127,8 @@ module rfc_top #(
   logic        fp_valid_detect;
   logic        fp_accept;
 
-  assign fp_accept = fp_valid & fp_ready;
+  // The report register takes the detector's own valid, so the port copy of the reset drives only ports.
+  assign fp_accept = fp_valid_detect & fp_ready;
 
   rfc_regs #(
     .LANES (LANES)

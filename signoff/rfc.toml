@@ -18,8 +18,46 @@ sdc = ["constraints/rfc_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Scan data in functional mode is timed like the east edge, where the tester's pads sit.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "test_mode takes the reset synchronizers out in scan, so the reset pins act directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_port.stage1", "u_rst_port.stage2"]
+modes = ["func"]
+reason = "the core reset asserts at once and releases through two flops of clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_rst_cfg.stage1", "u_rst_cfg.stage2"]
+modes = ["func"]
+reason = "the register port reset asserts at once and releases through two flops of clk_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.req_level", "u_regs.ack_level"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.p_write", "u_cfg.p_addr", "u_cfg.p_wdata", "u_regs.rdata_hold"]
+reason = "payload and read data are held while the request or acknowledge level is high and sampled only behind its synchronizer"
