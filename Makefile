@@ -11,6 +11,8 @@ EQ_STAGE     ?= 3_3_place_gp
 EQ_NETLIST   := $(RESULTS)/$(EQ_STAGE).v
 
 include tools/tools.mk
+include tests/unit.mk
+-include scripts/checks.mk
 
 # LAYOUT
 FLOW_HOOKS := flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
@@ -97,3 +99,18 @@ check-floorplan: $(PLACED)
 
 clean-layout:
 	rm -rf $(WORK_HOME)
+
+# CONTINUOUS INTEGRATION
+# The model, the unit benches, the sign-off's function checks, then the layout through global
+# placement with its constraint, equivalence, early sign-off and floorplan checks.
+.PHONY: ci model-tests
+
+model-tests:
+	python3 -m pytest -q tests/model
+
+ci: model-tests unit
+	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(NUM_CORES)
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
