@@ -1,22 +1,10 @@
 package require json
 
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set corner $::env(POWER_CORNER)
-set libraries 0
-foreach threshold {RVT LVT SLVT} {
-  foreach lib [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${threshold}_${corner}_nldm_*.lib*]] {
-    if {![string match *FAKE* $lib]} {
-      read_liberty $lib
-      incr libraries
-    }
-  }
-}
-if {$libraries != 15} {
-  error "found $libraries cell libraries for corner $corner, expected 15"
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-puts "cell power at the $corner corner"
 source [file join [file dirname [info script]] load_design.tcl]
+if {![info exists corner]} {
+  error "no library corner given (LIB_CORNER)"
+}
+puts "cell power at the $corner corner"
 read_sdc $::env(SDC)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
