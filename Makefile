@@ -17,6 +17,7 @@ include tests/unit.mk
 # LAYOUT
 FLOW_HOOKS := flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
   flow/pdn.tcl flow/layer_rc.tcl flow/scan_stitch.tcl $(wildcard constraints/*.sdc)
+CTS_HOOKS  := flow/cts_pre.tcl flow/cts.tcl
 
 # Flops without a scan twin, negative-edge flops and latches stay out of repair too.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DHLx* DLLx*
@@ -28,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGE_DEF = env IN=$(1).odb OUT=$(1).def $(PNR) flow/write_def.tcl > $(1).def.log 2>&1
 
-.PHONY: synth floorplan place cts ir ci-flow eqcheck early check-floorplan clean-layout
+.PHONY: synth floorplan place cts route final ir ci-flow eqcheck early check-floorplan clean-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -60,13 +61,28 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-3_6_place_repair_timing
 	$(call STAGE_DEF,$(RESULTS)/3_6_place_repair_timing)
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS)
 	$(ORFS) do-4_1_cts do-4_cts
 	$(call STAGE_DEF,$(RESULTS)/4_cts)
 
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+	$(ORFS) do-5_1_grt
+	$(call STAGE_DEF,$(RESULTS)/5_1_grt)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call STAGE_DEF,$(RESULTS)/5_2_route)
+
+# The final report writes 6_final.def itself, with routing obstructions removed.
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
 floorplan: $(RESULTS)/2_floorplan.odb
 
-REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) STAGE=$(1) STAGE_SDC=$(2)
+REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) STAGE=$(1) STAGE_SDC=$(2) $(3)
 
 place: $(RESULTS)/3_6_place_repair_timing.odb
 	$(call REPORT,3_3_place_gp,2_floorplan.sdc)
@@ -75,9 +91,58 @@ place: $(RESULTS)/3_6_place_repair_timing.odb
 cts: $(RESULTS)/4_cts.odb
 	$(call REPORT,4_cts,4_cts.sdc)
 
+route: $(RESULTS)/5_route.odb
+	$(call REPORT,5_1_grt,5_1_grt.sdc)
+
+final: $(RESULTS)/6_final.gds
+	$(call REPORT,6_final,6_final.sdc,SPEF=$(RESULTS)/6_final.spef)
+
 # Static IR drop of the placed design, with each SRAM at 1.5 mW and default activity elsewhere.
 ir: $(RESULTS)/3_6_place_repair_timing.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/ir_drop.tcl) RUN_LOG_NAME_STEM=ir STAGE=3_6_place_repair_timing
+
+# PICTURE
+# The routed layout without the supply straps, reduced to 64 colours for the README.
+.PHONY: picture
+picture: $(RESULTS)/6_final.def
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PNG=$(BUILD_DIR)/layout.png \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/picture.tcl > $(BUILD_DIR)/layout.log 2>&1
+	convert $(BUILD_DIR)/layout.png -colors 64 doc/layout.png
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, since with both corners loaded
+# the fast view takes the slow clock-to-output. The timing views come from the functional
+# constraints without set_driving_cell, which would count the port's driver into every arc.
+VIEWS_DIR := build/views
+VIEW = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
+  VIEW_NAME=rfc_top_$(2) VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC=$(abspath $(VIEWS_DIR)/timing/rfc_func.sdc) $(3)
+
+.PHONY: views
+views: $(RESULTS)/6_final.odb
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/timing $(VIEWS_DIR)/sdc
+	cp constraints/rfc_func.sdc $(VIEWS_DIR)/timing/
+	grep -v '^set_driving_cell' constraints/rfc_common.sdc > $(VIEWS_DIR)/timing/rfc_common.sdc
+	$(call VIEW,slow,ss,VIEW_LEF=$(abspath $(VIEWS_DIR)/rfc_top.lef))
+	$(call VIEW,fast,ff)
+	cp constraints/rfc_func.sdc constraints/rfc_shift.sdc constraints/rfc_common.sdc $(VIEWS_DIR)/sdc/
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/rfc_top.v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/rfc_top.spef
+	ls -l $(VIEWS_DIR)
+
+# SIGN-OFF
+# The whole sign-off run on the final DEF and GDS, then the project's own checks. A failing
+# sign-off still runs them, and the target fails if either does.
+.PHONY: signoff
+signoff:
+	status=0; \
+	signoff run signoff/rfc.toml -j $(NUM_CORES) || status=1; \
+	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
+	  $(MAKE) own-checks || status=1; \
+	else \
+	  echo "no own-checks target in scripts/checks.mk"; \
+	fi; \
+	exit $$status
 
 # CHECKS
 CHECK = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=check_$(1) STAGE=3_3_place_gp MODE_SDC=$(abspath constraints/rfc_$(1).sdc)

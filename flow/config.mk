@@ -52,5 +52,9 @@ export SKIP_REPORT_METRICS    = 1
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route.tcl

@@ -4,4 +4,7 @@ foreach vt {R L SL} {
 }
 read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
 read_def $::env(DEF)
-save_image -resolution 0.25 $::env(PNG)
+
+# The supply straps on M5 to M9 would cover the cells and the signal routing.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PNG)

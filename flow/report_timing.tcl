@@ -1,10 +1,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
+foreach corner $::env(CORNERS) {
+  puts "$corner: setup [format %.1f [sta::worst_slack -max -corner $corner]], hold [format %.1f [sta::worst_slack -min -corner $corner]]"
+}
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap} -corner slow -digits 1
 
 # WORST PATHS
