@@ -178,4 +178,5 @@ ci: model-tests unit
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) early
-	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) place
+	$(MAKE) check-floorplan
