@@ -6,3 +6,9 @@ place_02,2026-12-23,3_6_place_repair_timing,23.9,0.0,8.0,,,21196,RTL 5f4f665 aft
 place_03_gp,2026-12-23,3_3_place_gp,-37.1,-143.3,-6.5,,,,RTL c35aeb0 on the denser grid; worst paths in lane interpolators and the rotation-direction CORDIC
 place_03,2026-12-23,3_6_place_repair_timing,22.0,0.0,9.8,,,21312,RTL c35aeb0 after placement repair; 10076 um2 cells; static IR bound 1.95% VDD and 2.06% VSS
 cts_01,2026-12-23,4_cts,18.0,0.0,9.9,,,,first clock tree with constraints read again and repair after it; 1036 clock buffers; placement parasitics; SRAM clocks still on the stock tree
+place_04_gp,2026-12-24,3_3_place_gp,-22.7,-94.7,-6.4,,,,RTL 2d7f82c with rotation-direction bits; busy and report register changes; worst paths in lane interpolators
+place_04,2026-12-24,3_6_place_repair_timing,22.2,0.0,8.2,,,21289,RTL 2d7f82c after placement repair; 10053 um2 cells; ideal clocks
+cts_02,2026-12-24,4_cts,17.3,0.0,15.0,,,21848,SRAM clocks on the register tree 68 to 81 ps ahead at SS; 896 clock buffers; 3725 hold buffers at 15 ps margin; placement parasitics
+route_01_grt_first,2026-12-24,5_1_grt,-3.3,-3.3,14.9,4,,21967,25% reserve on every layer; 4 edges on M2 and M4 above the west end of the SRAM row; placement estimate
+route_01_grt,2026-12-24,5_1_grt,3.5,0.0,14.9,0,,21972,15% reserve on M2 and M4; 1446 hold buffers after global route; placement estimate
+route_01,2026-12-24,6_final,12.9,0.0,10.3,0,0,21972,extracted; setup at SS and hold at FF; 385546 um of signal wire
