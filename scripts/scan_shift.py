@@ -19,7 +19,7 @@ def parse(path):
     """Return the ports {name: (direction, width)}, the instances [(master, name, {pin: net})]
     and the assigned nets {net: source}."""
     with open(path) as file:
-        text = re.sub(r"//.*|/\*.*?\*/", "", file.read(), flags=re.S)
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", file.read(), flags=re.S)
     ports = {}
     instances = []
     assigned = {}
