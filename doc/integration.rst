@@ -154,13 +154,13 @@ Power
      - measured
    * - idle (clock running, no fragment), standard cells
      - at most 15% of four-lane full load
-     - not measured yet
+     - 2.09 mW, 10.6% (run checks_01, typical corner, extracted)
    * - two active lanes, standard cells
      - at most 60% of four-lane full load
-     - not measured yet
+     - 11.71 mW, 59.2% (run checks_01)
    * - four-lane full load
      - none
-     - not measured yet
+     - 19.78 mW of standard cells (run checks_01)
    * - each SRAM while active, for IR analysis
      - 1.5 mW (model)
      - none

@@ -453,7 +453,7 @@ The lane mask of the session closes every per-antenna part of a masked antenna f
    * - output
      - the antenna's capture registers, the FIFO half of an antenna pair that is wholly masked, and the output register half of that pair, loaded with zeros once at the start
 
-The power ratios (idle and two lanes against four-lane full load) are not measured yet.
+On the first routed layout the two-lane run takes 59.2% and the idle run 10.6% of the four-lane standard-cell power (19.78 mW at the typical corner, run checks_01). Wiring and the clock tree above the gates do not follow the mask, so the two-lane ratio has less than one point of margin.
 
 Floorplan
 ---------
