@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGE_DEF = env IN=$(1).odb OUT=$(1).def $(PNR) flow/write_def.tcl > $(1).def.log 2>&1
 
-.PHONY: synth floorplan place cts route final ir ci-flow eqcheck early check-floorplan clean-layout
+.PHONY: synth floorplan place cts route final eco ir ci-flow eqcheck early check-floorplan clean-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -80,6 +80,21 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# ECO
+# Local fixes on the final database, in a variant of its own whose final report and GDS
+# are made as for the base.
+ECO_RESULTS := $(WORK_HOME)/results/asap7/rfc/eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
+	  ECO_DB=$(RESULTS)/6_final.odb ECO_SDC=$(abspath constraints/rfc_shift.sdc)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 floorplan: $(RESULTS)/2_floorplan.odb
 
 REPORT = $(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(1) STAGE=$(1) STAGE_SDC=$(2) $(3)
@@ -97,6 +112,9 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 	$(call REPORT,6_final,6_final.sdc,SPEF=$(RESULTS)/6_final.spef)
 
+eco: $(ECO_RESULTS)/6_final.gds
+	$(call REPORT,6_final,6_final.sdc,FLOW_VARIANT=eco SPEF=$(ECO_RESULTS)/6_final.spef)
+
 # Static IR drop of the placed design, with each SRAM at 1.5 mW and default activity elsewhere.
 ir: $(RESULTS)/3_6_place_repair_timing.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/ir_drop.tcl) RUN_LOG_NAME_STEM=ir STAGE=3_6_place_repair_timing
@@ -110,15 +128,17 @@ picture: $(RESULTS)/6_final.def
 	convert $(BUILD_DIR)/layout.png -colors 64 doc/layout.png
 
 # HAND-OFF VIEWS
-# Each corner's Liberty is written in a session of its own, since with both corners loaded
-# the fast view takes the slow clock-to-output. The timing views come from the functional
-# constraints without set_driving_cell, which would count the port's driver into every arc.
+# The views come from the layout after its ECO. Each corner's Liberty is written in a
+# session of its own, since with both corners loaded the fast view takes the slow
+# clock-to-output. The timing views come from the functional constraints without
+# set_driving_cell, which would count the port's driver into every arc.
 VIEWS_DIR := build/views
-VIEW = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
-  VIEW_NAME=rfc_top_$(2) VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_SDC=$(abspath $(VIEWS_DIR)/timing/rfc_func.sdc) $(3)
+VIEW = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$(1) \
+  CORNERS=$(1) VIEW_NAME=rfc_top_$(2) VIEW_DIR=$(abspath $(VIEWS_DIR)) \
+  VIEW_SDC=$(abspath $(VIEWS_DIR)/timing/rfc_func.sdc) $(3)
 
 .PHONY: views
-views: $(RESULTS)/6_final.odb
+views: $(ECO_RESULTS)/6_final.gds
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/timing $(VIEWS_DIR)/sdc
 	cp constraints/rfc_func.sdc $(VIEWS_DIR)/timing/
@@ -126,19 +146,20 @@ views: $(RESULTS)/6_final.odb
 	$(call VIEW,slow,ss,VIEW_LEF=$(abspath $(VIEWS_DIR)/rfc_top.lef))
 	$(call VIEW,fast,ff)
 	cp constraints/rfc_func.sdc constraints/rfc_shift.sdc constraints/rfc_common.sdc $(VIEWS_DIR)/sdc/
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/rfc_top.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/rfc_top.spef
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/rfc_top.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/rfc_top.spef
 	ls -l $(VIEWS_DIR)
 
 # SIGN-OFF
-# The whole sign-off run on the final DEF and GDS, then the project's own checks. A failing
-# sign-off still runs them, and the target fails if either does.
+# The whole sign-off run on the layout after its ECO, then the project's own checks on the
+# same layout. A failing sign-off still runs them, and the target fails if either does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff:
 	status=0; \
-	signoff run signoff/rfc.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/rfc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
-	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) own-checks RESULTS=$(ECO_RESULTS) || status=1; \
 	else \
 	  echo "no own-checks target in scripts/checks.mk"; \
 	fi; \

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/rfc_top.v"
-def = "build/flow/orfs/results/asap7/rfc/base/6_final.def"
-gds = "build/flow/orfs/results/asap7/rfc/base/6_final.gds"
+def = "build/flow/orfs/results/asap7/rfc/eco/6_final.def"
+gds = "build/flow/orfs/results/asap7/rfc/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,6 +30,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cor_drift[0]", "cor_drift[1]", "cor_drift[2]"]
+reason = "the interpolator's fraction ((D & 255) + 8) >> 4 and the lag (Dp + 128) >>> 8 never depend on bits 2:0 of the predicted drift (Pika-RFC block plan, Applied phase and delay and Interpolator)"
 
 # CROSSINGS
 [[crossing]]
