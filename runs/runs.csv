@@ -12,3 +12,5 @@ cts_02,2026-12-24,4_cts,17.3,0.0,15.0,,,21848,SRAM clocks on the register tree 6
 route_01_grt_first,2026-12-24,5_1_grt,-3.3,-3.3,14.9,4,,21967,25% reserve on every layer; 4 edges on M2 and M4 above the west end of the SRAM row; placement estimate
 route_01_grt,2026-12-24,5_1_grt,3.5,0.0,14.9,0,,21972,15% reserve on M2 and M4; 1446 hold buffers after global route; placement estimate
 route_01,2026-12-24,6_final,12.9,0.0,10.3,0,0,21972,extracted; setup at SS and hold at FF; 385546 um of signal wire
+signoff_01,2026-12-24,6_final,18.6,0.0,-25.4,,0,21972,full sign-off at SS/TT/FF; hold is removal at the u_rst_cfg clears in shift mode; FAIL on structure crossings slack record
+eco_01,2026-12-24,6_final,12.9,0.0,10.3,,0,21973,reset bypass OA222 to OA22 twice and one hold cell before the u_rst_cfg clears; sign-off slack electrical clocks structure crossings pass
