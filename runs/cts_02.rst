@@ -35,7 +35,9 @@ nets of the third level came close::
    SRAM clock u_fb.u_fb0.u_ram       from clknet_3_2__f_clk_core   359.5 ps,  68.4 ps ahead of its flops
    SRAM clock u_fb.u_fb3.u_ram       from clknet_3_2__f_clk_core   341.6 ps,  81.3 ps ahead of its flops
 
-Of the 5,171 hold buffers in the routed block, only 14 end at an SRAM input.
+After routing, with extracted parasitics, the SRAM clocks led their flops by 68 to
+80 ps at SS and by 35 to 46 ps at FF. Of the 5,171 hold buffers in the routed
+block, only 14 end at an SRAM input.
 
 Repair
 ------
