@@ -18,6 +18,14 @@ foreach file [list $sdc constraints/rfc_common.sdc] {
 # CONSTRAINTS AND PARASITICS
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The timer passes no rising edge through a clock gate whose test enable is held at 1, as in
+# shift mode, so the report holds that pin at 0 instead. The gate's arc from CLK is then live and
+# its delay is the same, so the latency behind the gates is measured.
+set test_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+if {[llength $test_enables]} {
+  set_case_analysis 0 $test_enables
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted"
