@@ -14,3 +14,4 @@ route_01_grt,2026-12-24,5_1_grt,3.5,0.0,14.9,0,,21972,15% reserve on M2 and M4; 
 route_01,2026-12-24,6_final,12.9,0.0,10.3,0,0,21972,extracted; setup at SS and hold at FF; 385546 um of signal wire
 signoff_01,2026-12-24,6_final,18.6,0.0,-25.4,,0,21972,full sign-off at SS/TT/FF; hold is removal at the u_rst_cfg clears in shift mode; FAIL on structure crossings slack record
 eco_01,2026-12-24,6_final,12.9,0.0,10.3,,0,21973,reset bypass OA222 to OA22 twice and one hold cell before the u_rst_cfg clears; sign-off slack electrical clocks structure crossings pass
+signoff_02,2026-12-24,6_final,18.6,0.0,7.8,,0,21973,full sign-off after eco_01 at SS/TT/FF; PASS; first row set of runs/signoff.csv
