@@ -6,7 +6,7 @@ Pika-RFC is delivered as one flat ASAP7 hard macro, ``rfc_top``, that combines t
 Views
 -----
 
-The block is not signed off, and the layout flow ends at detailed placement with repair today. Every view is built by make from a clean checkout with the installed tools (``tools/README.rst`` names the tool for each step).
+The routed block, after its ECO stage, passed the whole sign-off in both modes at SS, TT and FF (run signoff_02). Every view is built by make from a clean checkout with the installed tools (``tools/README.rst`` names the tool for each step). The final layout lies in ``build/flow/orfs/results/asap7/rfc/eco/`` and the hand-off views in ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -19,26 +19,18 @@ The block is not signed off, and the layout flow ends at detailed placement with
      - ``synth``
      - ``build/flow/synth/rfc_top.v``
      - available
-   * - placed DEF of each saved stage
-     - ``floorplan``, ``place``
-     - ``build/flow/orfs/results/asap7/rfc/base/*.def``
-     - available through detailed placement with repair
-   * - scan-inserted netlist of a saved stage
-     - the stage's ``.v`` in the same folder (for example ``3_6_place_repair_timing.v``)
+   * - DEF and database of each saved stage
+     - ``floorplan``, ``place``, ``cts``, ``route``, ``final``
      - ``build/flow/orfs/results/asap7/rfc/base/``
-     - available, placed but not routed
-   * - SDC by mode
-     - none, read from the repository
-     - ``constraints/rfc_func.sdc``, ``constraints/rfc_shift.sdc``
      - available
-   * - GDS
-     - still to come
-     - ``6_final.gds`` in the results folder, where the sign-off configuration expects it
-     - not built
-   * - LEF, SS and FF Liberty, SPEF
-     - still to come
-     - not decided
-     - not built
+   * - final layout after the ECO stage: DEF, GDS, netlist, SPEF
+     - ``eco``
+     - ``build/flow/orfs/results/asap7/rfc/eco/6_final.*``
+     - available
+   * - LEF, SS and FF Liberty, scan-inserted netlist, SPEF, SDC by mode
+     - ``views``
+     - ``build/views/``
+     - available; each Liberty is written in a session of its own from an SDC without the driving cell
 
 Both SDC files read ``constraints/rfc_common.sdc``, which takes the mean clock arrival from an SDC procedure of the sign-off installation (``at_mean_arrival``). A chip team that reads them elsewhere needs that procedure or the port delays below written as numbers.
 
@@ -168,13 +160,11 @@ Power
      - at most 2%
      - not measured yet
 
-Not signed off yet
-------------------
+Sign-off state
+--------------
 
-The sign-off command's design and testbench checks pass on the RTL, and its early run passed on the placed database of ``runs/place_02.rst``. The layout stops at detailed placement with repair, with ideal clocks, and ``signoff/pending`` does not exist yet. The following are still to come:
+The whole sign-off gave SIGNOFF PASS on the final layout (run signoff_02), and the project's own checks (scan shift through every chain, the four-state reset runs, the SLVT share, the gated share, the power ratios and the clock report) passed on the same layout (runs checks_01 and signoff_02). Open items, if any, stand in ``signoff/pending``. Note these margins:
 
-- the clock tree, with the SRAM clock advance and the slew at every clock pin;
-- routing, parasitics, and setup and hold in both modes at SS and FF;
-- the power ratios, static IR drop, DRC and LVS;
-- the hand-off targets for GDS, LEF, Liberty, SPEF and SDC;
-- the testbench on the final netlist, and the scan shift simulation of it.
+- the two-lane power ratio is 59.2% against 60%;
+- hold at FF is +7.8 ps, and setup at SS is +18.6 ps;
+- static IR drop (0.50%) is fed over all the block's M9 straps, so the chip grid's own drop comes on top.

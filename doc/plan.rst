@@ -547,6 +547,11 @@ Size and thresholds
 
 The locked ceiling is 100,000 cells, and the planned size about 50,000. The placed design of ``runs/place_02.rst`` holds 64,547 standard cells, 9,960 um2 with taps, port and repair buffers. SLVT is at most 28% of the cells. The SLVT check (``scripts/slvt_share.tcl``) gives 1.1% of 60,956 cells on the synthesized netlist of the current RTL and 4.6% of 63,951 cells after its global placement in the CI flow, and ``runs/place_02.rst`` records 8.6% after repair. LVT is unrestricted.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit cf7d881. At freeze the die is 247.4 x 155.5 um (core 245.3 x 153.1 um), the floorplan starts at 54% utilization counted as standard cells and SRAMs over the core, and the final layout reaches 58.9% (run signoff_02). From here an RTL change needs a reason from a report, a review or a failing test, and the outline stays as it is.
+
 Unit interfaces
 ---------------
 
