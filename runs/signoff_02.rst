@@ -58,3 +58,9 @@ because the kit has no antenna rules.
 The least setup margin is 18.6 ps against a 943 ps period, and the least hold
 margin is 7.8 ps at FF. Hold buffers make up 5,171 of the 71,283 cells, mostly on
 scan paths between neighbouring flops on different leaves of the tree.
+
+The project's own checks then ran on the same layout and all passed: scan shift
+on 16 chains, the four-state reset runs, the SLVT share (6.4%), the gated share
+(97.2%), the power ratios (two lanes 59.2%, idle 10.6%) and the clock report, which
+now holds the gates' test enables at 0 and reads every sink in shift mode too. The
+sign-off and the own checks together took 44 minutes.
