@@ -18,7 +18,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) constraints/rfc_common.sdc tools/syn
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # EQUIVALENCE
-EQ_DIR = $(BUILD_DIR)/eqcheck
+EQ_DIR = $(BUILD_DIR)/equivalence
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	NUM_CORES=$(NUM_CORES) tools/eqcheck.sh $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_STAGES) $(PLATFORM_DIR) $(RTL_FILES)
