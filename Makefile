@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGE_DEF = env IN=$(1).odb OUT=$(1).def $(PNR) flow/write_def.tcl > $(1).def.log 2>&1
 
-.PHONY: synth floorplan place cts route final eco ir ci-flow eqcheck early check-floorplan clean-layout
+.PHONY: synth floorplan place cts route final eco ir ci-flow equivalence early check-floorplan clean-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -197,7 +197,7 @@ model-tests:
 ci: model-tests unit
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(NUM_CORES)
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) place
 	$(MAKE) check-floorplan
