@@ -35,7 +35,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the unit testbenches, the sign-off's function checks (`signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. It takes about 25 minutes on 4 cores.
+It runs the reference model's tests, the unit testbenches, the sign-off's function checks (`signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. It took about 21 minutes on 8 cores from a clean clone.
 
 | target | what it builds |
 |---|---|
