@@ -339,7 +339,7 @@ Synthesis of the first integrated RTL gave 61,102 cells at LANES = 4 (``runs/pla
 
 In the synthesis report by module of the current RTL, which no run record holds yet, each SRAM wrapper with its channel registers is about 430 cells of its unit. A two-lane build would drop two lanes (11,908 cells) and add the antenna selection in front of the lanes and a second pass in the sequencer, a few hundred cells, so we estimate it at about 49,000 cells.
 
-We keep LANES = 4. With fragments arriving back to back, two lanes must run two passes per fragment, so a two-antenna session keeps both lanes about as busy as a four-antenna one and the two-lane power target (at most 60% of four-lane power) could not be met, while the report margin shrinks. The locked ceiling of 100,000 cells holds either way. Only LANES = 4 is implemented in the RTL, where the parameter sets the ID register alone.
+We keep LANES = 4. With fragments arriving back to back, two lanes must run two passes per fragment, so a two-antenna session keeps both lanes about as busy as a four-antenna one and the two-lane power target (at most 60% of four-lane power) could not be met, while the report margin shrinks. The locked ceiling of 100,000 cells holds either way. Only LANES = 4 is implemented in the RTL. The parameter still reaches the ID register, but elaboration stops with a fatal error for any other value, so a build under another lane count cannot report lanes that it does not have.
 
 Clocks, resets and modes
 ------------------------
@@ -458,7 +458,7 @@ On the first routed layout the two-lane run takes 59.2% and the idle run 10.6% o
 Floorplan
 ---------
 
-The outline is set by ``flow/config.mk``. The core is 1.6 times as wide as it is tall (``CORE_ASPECT_RATIO`` 0.625) at 54% starting utilization, counted as standard cells and SRAMs together, with a margin of 1.08 um to the die on every side. The synthesis of ``runs/place_02.rst`` gave 19,976 um2 with the SRAMs, so the core needs 19,976 / 0.54 = 36,990 um2, which is 243.3 x 152.0 um before the flow rounds it to rows and sites. The run's core is 244.5 x 152.8 um, and the die 246.7 x 154.9 um. After repair the placed cells and SRAMs fill 56.7% of it.
+The outline was derived at RTL freeze and is now written as fixed numbers in ``flow/config.mk`` (``DIE_AREA`` and ``CORE_AREA``), so that a later netlist cannot move the pins or the SRAM row. At freeze the core was sized for 54% starting utilization, counted as standard cells and SRAMs together, at 1.6 times as wide as tall and with a margin of 1.08 um to the die on every side. For the frozen netlist (run place_03 in ``runs/runs.csv``) the flow derived a core of 37,598 um2 from that rule, rounded to rows and sites, and reported an effective utilization of 54.1%. The fixed core is 245.3 x 153.1 um (1.08 to 246.348 um by 1.08 to 154.373 um) and the die 247.4 x 155.5 um, which is 38,463 um2 against the bounds of 38,400 to 38,500 um2 that the outline must keep. The floorplan check in CI fails if the settings or the database leave these numbers.
 
 .. list-table::
    :header-rows: 1

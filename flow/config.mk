@@ -20,11 +20,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # FLOORPLAN
-# The core is 1.6 times as wide as tall, and the utilization counts standard cells and
-# SRAMs together, so the synthesized area sets the outline.
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN       = 1.08
+# The outline was fixed at RTL freeze, where 54% of standard cells and SRAMs together and
+# a core 1.6 times as wide as tall gave these numbers. They stay fixed, so a later netlist
+# cannot move the pins or the SRAM row.
+export DIE_AREA  = 0 0 247.428 155.453
+export CORE_AREA = 1.08 1.08 246.348 154.373
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)pins.tcl
 

@@ -41,7 +41,12 @@ module rfc_top #(
   output logic [31:0]  cfg_rdata
 );
 
-  // Only LANES = 4 is implemented, with one lane and one accumulator for each antenna.
+  // LANE COUNT
+  // Only LANES = 4 is implemented, with one lane and one accumulator for each antenna, so
+  // elaboration stops on any other value instead of building four lanes under another ID.
+  if (LANES != 4) begin : g_lanes_unsupported
+    $fatal(1, "rfc_top: LANES = %0d is not implemented, only LANES = 4", LANES);
+  end
 
   // RESETS
   logic rst_n;

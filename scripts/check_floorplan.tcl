@@ -25,8 +25,13 @@ proc setting {name} {
   }
   dict get $settings $name
 }
-check {[setting CORE_UTILIZATION] == 54} "starting utilization is 54% ([setting CORE_UTILIZATION])"
-check {abs([setting CORE_ASPECT_RATIO] - 1 / 1.6) < 0.001} "core is 1.6 times as wide as tall ([setting CORE_ASPECT_RATIO])"
+# The outline fixed at RTL freeze, as numbers in the settings
+set fixed_die {0 0 247.428 155.453}
+set fixed_core {1.08 1.08 246.348 154.373}
+check {[setting CORE_UTILIZATION] eq "" && [setting CORE_ASPECT_RATIO] eq ""} \
+  "outline is not derived from a utilization ([setting CORE_UTILIZATION], [setting CORE_ASPECT_RATIO])"
+check {[setting DIE_AREA] eq $fixed_die} "die is set to $fixed_die ([setting DIE_AREA])"
+check {[setting CORE_AREA] eq $fixed_core} "core is set to $fixed_core ([setting CORE_AREA])"
 check {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"} \
   "signals route on M2 to M7 ([setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER])"
 
@@ -39,6 +44,11 @@ proc um {value} {
 }
 
 # OUTLINE AND UTILIZATION
+set die [$block getDieArea]
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [um $value] }]
+check {$die_box eq [lmap value $fixed_die { format %.3f $value }]} "database die is $die_box"
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+check {$die_area >= 38400 && $die_area <= 38500} [format "die area %.0f um2 lies within 38,400 to 38,500 um2" $die_area]
 set core [$block getCoreArea]
 set aspect [expr {[$core dx] / double([$core dy])}]
 check {abs($aspect - 1.6) < 0.02} [format "core is %.1f x %.1f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]

@@ -71,3 +71,9 @@ max = 700
 figure = "report_cycles_at_four_lanes"
 value = "bench_max_report_cycles - 275 * (4 - bench_lanes)"
 max = 850
+
+# Outline fixed at RTL freeze: 54% starting utilization of cells and SRAMs, about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 38400
+max = 38500
