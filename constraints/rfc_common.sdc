@@ -78,8 +78,15 @@ if {$reset_bypass} {
   # The reset pins are asynchronous and end at the clear pins of rfc_reset_sync, the only
   # asynchronous pins in the block. One core period bounds their skew between the two flops.
   set_max_delay 943 -ignore_clock_latency -from $reset_ports -to $reset_sync_clears
-  # Removal is not checked there because the synchronizer releases on its own clock.
-  set_false_path -hold -from $reset_ports -to $reset_sync_clears
+  if {[info exists reset_removal] && $reset_removal} {
+    # Layout times the reset pins as scan shift does, arriving at the mean clock edge, so
+    # that hold repair also sees removal at the synchronizer clears.
+    set_input_delay {*}$core_timing 0 [get_ports rst_core_n]
+    set_input_delay {*}$cfg_timing 0 [get_ports rst_cfg_n]
+  } else {
+    # Removal is not checked in func because the synchronizer releases on its own clock.
+    set_false_path -hold -from $reset_ports -to $reset_sync_clears
+  }
 }
 
 # REGISTER PORT CROSSING
