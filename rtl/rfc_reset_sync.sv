@@ -19,7 +19,23 @@ module rfc_reset_sync (
     end
   end
 
-  // Scan test drives the reset pin directly, so the chains see a controllable reset.
-  assign rst_n = test_mode ? rst_in_n : stage2;
+  // TEST BYPASS
+  // Scan test drives the reset pin directly, so the chains see a controllable reset. The
+  // mux is built from kit cells because synthesis otherwise adds a consensus term through
+  // which the reset pin reaches the logic with test mode low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n)
+  );
 
 endmodule

@@ -3,6 +3,7 @@
 UNIT_DIR   := build/unit
 UNIT_VL    := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES)
 UNIT_ICG   := tests/unit/ICGx1_ASAP7_75t_R.sv
+UNIT_CELLS := tests/unit/AO22x1_ASAP7_75t_R.sv tests/unit/INVx1_ASAP7_75t_R.sv
 UNIT_RAM   := tb/models/fakeram_256x128.sv
 
 .PHONY: unit unit-lane unit-est unit-fp unit-output unit-regport
@@ -43,6 +44,6 @@ unit-output:
 unit-regport:
 	mkdir -p $(UNIT_DIR)/regport
 	$(UNIT_VL) --timescale 1ps/1ps --top-module rfc_regport_tb -Mdir $(UNIT_DIR)/regport/obj tests/unit/rfc_regport_tb.sv \
-	  rtl/rfc_cfg_port.sv rtl/rfc_regs.sv rtl/rfc_sync.sv rtl/rfc_reset_sync.sv rtl/rfc_clock_gate.sv $(UNIT_ICG) > $(UNIT_DIR)/regport/build.log
+	  rtl/rfc_cfg_port.sv rtl/rfc_regs.sv rtl/rfc_sync.sv rtl/rfc_reset_sync.sv rtl/rfc_clock_gate.sv $(UNIT_ICG) $(UNIT_CELLS) > $(UNIT_DIR)/regport/build.log
 	$(UNIT_DIR)/regport/obj/Vrfc_regport_tb > $(UNIT_DIR)/regport/run.log 2>&1 || (tail -5 $(UNIT_DIR)/regport/run.log; exit 1)
 	grep -E "^PASS" $(UNIT_DIR)/regport/run.log
