@@ -7,8 +7,12 @@ rm -rf "$out"
 mkdir -p "$out"
 
 python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$out/rtl.f"
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-[ -f "$cells" ] || { echo "no cell model $cells"; exit 1; }
+models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=""
+for file in asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v; do
+  [ -f "$models/$file" ] || { echo "no cell model $models/$file"; exit 1; }
+  cells="$cells -v $models/$file"
+done
 
 failed=0
 run() {
@@ -16,7 +20,7 @@ run() {
   shift
   status=0
   timeout 600 poppy sim --threads 4 -f "$out/rtl.f" tb/rfc_tb.sv tb/models/fakeram_256x128.sv \
-    scripts/xprop_monitor.sv -v "$cells" --top rfc_xprop_monitor --timescale 1ns/1ps \
+    scripts/xprop_monitor.sv $cells --top rfc_xprop_monitor --timescale 1ns/1ps \
     +period_ns=0.943 "$@" > "$out/$name.log" 2>&1 || status=$?
   bench=$(grep -E "^BENCH (PASS|FAIL)" "$out/$name.log" | tail -1)
   samples=$(grep -E "^XPROP:" "$out/$name.log" | tail -1)
