@@ -127,28 +127,7 @@ picture: $(RESULTS)/6_final.def
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/picture.tcl > $(BUILD_DIR)/layout.log 2>&1
 	convert $(BUILD_DIR)/layout.png -colors 64 doc/layout.png
 
-# HAND-OFF VIEWS
-# The views come from the layout after its ECO. Each corner's Liberty is written in a
-# session of its own, since with both corners loaded the fast view takes the slow
-# clock-to-output. The timing views come from the functional constraints without
-# set_driving_cell, which would count the port's driver into every arc.
-VIEWS_DIR := build/views
-VIEW = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$(1) \
-  CORNERS=$(1) VIEW_NAME=rfc_top_$(2) VIEW_DIR=$(abspath $(VIEWS_DIR)) \
-  VIEW_SDC=$(abspath $(VIEWS_DIR)/timing/rfc_func.sdc) $(3)
-
-.PHONY: views
-views: $(ECO_RESULTS)/6_final.gds
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/timing $(VIEWS_DIR)/sdc
-	cp constraints/rfc_func.sdc $(VIEWS_DIR)/timing/
-	grep -v '^set_driving_cell' constraints/rfc_common.sdc > $(VIEWS_DIR)/timing/rfc_common.sdc
-	$(call VIEW,slow,ss,VIEW_LEF=$(abspath $(VIEWS_DIR)/rfc_top.lef))
-	$(call VIEW,fast,ff)
-	cp constraints/rfc_func.sdc constraints/rfc_shift.sdc constraints/rfc_common.sdc $(VIEWS_DIR)/sdc/
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/rfc_top.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/rfc_top.spef
-	ls -l $(VIEWS_DIR)
+include flow/views.mk
 
 # SIGN-OFF
 # The whole sign-off run on the layout after its ECO, then the project's own checks on the
