@@ -19,7 +19,7 @@ VIEW_RUN = mkdir -p $(VIEWS_WORK) && \
 VIEWS := $(addprefix $(VIEWS_DIR)/,rfc_top.gds rfc_top.lef rfc_top_ss.lib rfc_top_ff.lib \
   rfc_top.v rfc_top_scan.txt rfc_top.spef sdc/rfc_func.sdc sdc/rfc_shift.sdc port_budgets.txt)
 
-.PHONY: views
+.PHONY: views views-check
 views: $(VIEWS)
 	ls -l $(VIEWS)
 
@@ -63,3 +63,30 @@ $(VIEWS_DIR)/rfc_top_scan.txt: $(VIEWS_DIR)/rfc_top.v $(VIEWS_DIR)/sdc/rfc_func.
     scripts/views_scan.py
 	python3 scripts/views_scan.py $(VIEWS_DIR)/rfc_top.v $(VIEWS_DIR)/sdc $@
 
+# READ-BACK
+# The views are read as an integrator reads them: the LEF among the kit's LEFs with both
+# Liberty views, then the netlist linked against the kit at SS with its parasitics and each
+# mode's SDC. The check reads build/views as it stands and never builds it, so a missing
+# view fails. VIEWS_CHECK_LEF, VIEWS_CHECK_NETLIST and VIEWS_CHECK_SDC_DIR may name other
+# inputs, and VIEWS_CHECK_TOOL another OpenROAD build.
+VIEWS_CHECK_DIR     := build/views-check
+VIEWS_CHECK_TOOL    ?= $(PNR)
+VIEWS_CHECK_LEF     ?= $(VIEWS_DIR)/rfc_top.lef
+VIEWS_CHECK_NETLIST ?= $(VIEWS_DIR)/rfc_top.v
+VIEWS_CHECK_SDC_DIR ?= $(VIEWS_DIR)/sdc
+VIEW_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(VIEWS_CHECK_DIR) LOAD_DESIGN=scripts/load_design.tcl $(1) \
+  $(VIEWS_CHECK_TOOL) flow/views_check.tcl > $(VIEWS_CHECK_DIR)/$(2).log 2>&1
+
+views-check:
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	$(call VIEW_CHECK,STEP=abstract VIEW_LEF=$(VIEWS_CHECK_LEF) \
+	  VIEW_LIBS="$(VIEWS_DIR)/rfc_top_ss.lib $(VIEWS_DIR)/rfc_top_ff.lib",abstract) || status=1; \
+	grep -hE "^(FAULT|Error|rfc_top:|abstract:)" $(VIEWS_CHECK_DIR)/abstract.log; \
+	for mode in func shift; do \
+	  $(call VIEW_CHECK,STEP=netlist VIEW_NETLIST=$(VIEWS_CHECK_NETLIST) VIEW_SPEF=$(VIEWS_DIR)/rfc_top.spef \
+	    VIEW_SDC=$(VIEWS_CHECK_SDC_DIR)/rfc_$$mode.sdc,$$mode) || status=1; \
+	  grep -hE "^(FAULT|Error|tns|wns|worst slack|rfc_$$mode.sdc:|netlist:)" $(VIEWS_CHECK_DIR)/$$mode.log; \
+	done; \
+	exit $$status
