@@ -17,7 +17,7 @@ include tests/unit.mk
 # LAYOUT
 FLOW_HOOKS := flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
   flow/pdn.tcl flow/layer_rc.tcl flow/scan_stitch.tcl $(wildcard constraints/*.sdc)
-CTS_HOOKS  := flow/cts_pre.tcl flow/cts.tcl
+CTS_HOOKS  := flow/cts_pre.tcl flow/cts.tcl flow/scan_restitch.tcl
 
 # Flops without a scan twin, negative-edge flops and latches stay out of repair too.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DHLx* DLLx*

@@ -133,6 +133,9 @@ foreach pin $::sram_clock_pins {
     [expr {[mean_flop_arrival $sram] - [clock_arrival $pin]}]]
 }
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
