@@ -6,33 +6,82 @@ Pika-RFC is delivered as one flat ASAP7 hard macro, ``rfc_top``, that combines t
 Views
 -----
 
-The routed block, after its ECO stage, passed the whole sign-off in both modes at SS, TT and FF (run signoff_02). Every view is built by make from a clean checkout with the installed tools (``tools/README.rst`` names the tool for each step). The final layout lies in ``build/flow/orfs/results/asap7/rfc/eco/`` and the hand-off views in ``build/views/``.
+The hand-off views are written by ``make views`` from the final layout after the ECO stage (``build/flow/orfs/results/asap7/rfc/eco/6_final.*``) into ``build/views/``, and ``make views-check`` reads them back. Every view is copied or written by a script from that layout and the project's constraints, so a new layout or a change of constraints gives new views with nothing typed in by hand. The last whole sign-off on the final layout passed in both modes at SS, TT and FF (run signoff_02). ``tools/README.rst`` names the tool for each step.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - make target
-     - where
-     - state
-   * - synthesized netlist, without scan
-     - ``synth``
-     - ``build/flow/synth/rfc_top.v``
-     - available
-   * - DEF and database of each saved stage
-     - ``floorplan``, ``place``, ``cts``, ``route``, ``final``
-     - ``build/flow/orfs/results/asap7/rfc/base/``
-     - available
-   * - final layout after the ECO stage: DEF, GDS, netlist, SPEF
-     - ``eco``
-     - ``build/flow/orfs/results/asap7/rfc/eco/6_final.*``
-     - available
-   * - LEF, SS and FF Liberty, scan-inserted netlist, SPEF, SDC by mode
-     - ``views``
-     - ``build/views/``
-     - available; each Liberty is written in a session of its own from an SDC without the driving cell
+   * - file in ``build/views/``
+     - view
+     - use
+   * - ``rfc_top.gds``
+     - the final layout's GDS
+     - merged into the chip's GDS
+   * - ``rfc_top.lef``
+     - abstract of the block: signal pins on their edges (M4 west and east, M5 north and south), an obstruction over the whole block on M1 to M7, and ``VDD`` and ``VSS`` pins that are the block's own M8 and M9 straps
+     - chip floorplan, placement and routing
+   * - ``rfc_top_ss.lib``
+     - timing model at SS (0.63 V, 100 C)
+     - setup at the chip
+   * - ``rfc_top_ff.lib``
+     - timing model at FF
+     - hold at the chip
+   * - ``rfc_top.v``
+     - scan-inserted netlist of the final layout, without fill and tap cells
+     - flat timing, gate-level simulation, equivalence, test pattern generation
+   * - ``rfc_top_scan.txt``
+     - the scan chains as traced in ``rfc_top.v``, and the values of ``scan_en`` and ``test_mode`` in each mode
+     - test pattern generation
+   * - ``rfc_top.spef``
+     - parasitics extracted from the final layout
+     - flat timing with ``rfc_top.v``
+   * - ``sdc/rfc_func.sdc``, ``sdc/rfc_shift.sdc``
+     - the block's constraints by mode
+     - timing ``rfc_top.v`` in each mode
+   * - ``port_budgets.txt``
+     - the comparison of each Liberty arc with its port budget
+     - review of the timing models
 
-Both SDC files read ``constraints/rfc_common.sdc``, which takes the mean clock arrival from an SDC procedure of the sign-off installation (``at_mean_arrival``). A chip team that reads them elsewhere needs that procedure or the port delays below written as numbers.
+Constraints
+~~~~~~~~~~~
+
+We use ``sdc/rfc_func.sdc`` for functional timing and ``sdc/rfc_shift.sdc`` for scan shift. Each file stands alone. It sources no other file, names no path outside the design, and sets the clocks as propagated. The files are written from ``constraints/`` on the final layout. Every port delay counts from the clock arrival at one register of the block (``-reference_pin`` of ``set_input_delay`` and ``set_output_delay``), the register whose arrival lies nearest the mean of its clock at both SS and FF. That register is chosen again for each layout, so its name changes from one layout to the next. The budgets appear in the files as plain numbers, and the timing assumptions below hold for both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - func
+     - shift
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1
+
+Both values are held by case analysis in the SDC of each mode, and ``rfc_top_scan.txt`` takes them from there. Note that OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in plain OpenROAD the shift SDC leaves every register behind a clock gate untimed. ``make views-check`` therefore times both modes with the layout tool (``VIEWS_CHECK_TOOL`` selects another build).
+
+Timing models
+~~~~~~~~~~~~~
+
+- Each Liberty view is written in a session with one corner loaded, from the final layout with its parasitics and the functional constraints. Shift mode has no model, and the netlist with ``sdc/rfc_shift.sdc`` serves for it.
+- The models are written without ``set_driving_cell``, so the chip counts the driver of each input once, in its own netlist.
+- The setup and hold arcs of the inputs contain the block's 5% OCV derate. The clock-to-output arcs do not, and the chip's own derate applies to them as to any cell. ``port_budgets.txt`` agrees with the block's timer only under this reading.
+- The models leave out exceptions given with ``-through`` or ``-to``. The reset pins are bounded in the SDC by ``set_max_delay`` only, so their arcs in the models carry no budget.
+- ``fakeram_256x128`` has a typical-corner timing model only, which the constraints derate by 10%. Every timing figure of the block that passes through an SRAM is therefore an estimate, in the sign-off reports as in the views. The header of each Liberty file lists the ports whose arcs pass through an SRAM, or states that none do.
+
+``port_budgets.txt`` gives, for every port and both corners, the setup and hold arcs at zero input slew and 10 fF of load, the slack that each arc leaves at its budget (west 380 ps and east 470 ps on clk_core, north 1.8 ns on clk_cfg, scan ports as in the SDC) and the timer's own slack at that port in the same session. The two slacks must agree, apart from the clock reconvergence credit that the timer gives and a model cannot hold, and every setup budget must be met, or ``make views`` fails. Where the hold arc of an input is longer than its 0 ps minimum budget allows, the file lists the port group with the amount. The sign-off constraints cover such an input with the delay of the ``BUFx4_ASAP7_75t_R`` that drives every input, so the chip must put at least that delay in front of each input listed.
+
+Scan chains
+~~~~~~~~~~~
+
+``rfc_top_scan.txt`` is traced in ``rfc_top.v`` from each ``scan_out[i]`` back through buffers, inverters and lockup latches to ``scan_in[i]``. It gives each chain's ports, clock, length and polarity, and the order of its flops from ``scan_in`` to ``scan_out``. The trace fails when a chain cannot be followed to its own scan input, when a scan flop is on no chain, or when the ``SE`` pin of a flop or clock gate is not driven from ``scan_en``. The chains are stitched again on each layout, so the file must be taken from the same build as the netlist.
+
+Read-back
+~~~~~~~~~
+
+``make views-check`` reads the views as they stand in ``build/views/`` and writes its logs into ``build/views-check/``. It reads the kit's technology and cell LEFs, the SRAM LEF and ``rfc_top.lef`` with both Liberty views, and compares the pins of the three. It then links ``rfc_top.v`` against the 15 SS cell libraries and ``fakeram_256x128.lib``, reads ``rfc_top.spef`` and times the netlist with each mode's SDC. It fails on a view that does not read or link, on an SDC that sources a file, names a path, names a missing object or gives an error, and on any unconstrained endpoint.
 
 Outline and pins
 ----------------
