@@ -10,11 +10,9 @@ foreach corner $::env(CORNERS) {
 # reference register is found on this layout with every corner loaded.
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
-if {[info commands at_mean_arrival] eq ""} {
-  error "$::env(MODE_SDC) defines no at_mean_arrival"
-}
 set references {}
-foreach clock [get_clocks *] {
+set clocks [expr {[info commands at_mean_arrival] eq "" ? {} : [get_clocks *]}]
+foreach clock $clocks {
   set name [get_name $clock]
   set words [at_mean_arrival $name]
   set pin [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
@@ -156,6 +154,12 @@ proc standalone {top_sdc references drop} {
     }
   }
   $sdc eval [list run_file $top_sdc]
+  $sdc eval {
+    if {!$::propagated} {
+      lappend ::lines "" "# The block's clocks are propagated through its own tree."
+      lappend ::lines "set_propagated_clock \[all_clocks\]"
+    }
+  }
   set lines [$sdc eval {set ::lines}]
   interp delete $sdc
 
