@@ -1601,7 +1601,11 @@ module rfc_tb;
     int reports;
     logic [31:0] data;
     logic [31:0] written;
+    logic [31:0] expected;
     realtime acknowledged_ns;
+    int acks_before;
+    int acks_during;
+    int acks_after;
     watchdog_cycles = 60000;
     load_case("workload", workload);
     load_case("n1", n1);
@@ -1632,6 +1636,9 @@ module rfc_tb;
     end
 
     // write started at each point around the reset
+    acks_before = 0;
+    acks_during = 0;
+    acks_after = 0;
     for (int i = 0; i < 16; i++) begin
       written = 32'h1000_0000 + i;
       fork
@@ -1652,12 +1659,24 @@ module rfc_tb;
       join
       wait_cycles(4);
       reg_read(REG_EST_THRESHOLD, data);
-      if (acknowledged_ns < core_reset_ns ? data !== 32'd0 :
-          acknowledged_ns > core_release_ns ? data !== written : (data !== 32'd0 && data !== written)) begin
-        fail($sformatf("EST_THRESHOLD reads 0x%08h after a write acknowledged at %0.3f ns and a core reset from %0.3f to %0.3f ns",
-                       data, acknowledged_ns, core_reset_ns, core_release_ns));
+      if (acknowledged_ns < core_reset_ns) begin
+        acks_before++;
+      end else if (acknowledged_ns < core_release_ns) begin
+        acks_during++;
+      end else begin
+        acks_after++;
+      end
+      // A write acknowledged before the core reset ends was carried out before it began.
+      expected = acknowledged_ns < core_release_ns ? 32'd0 : written;
+      if (data !== expected) begin
+        fail($sformatf("EST_THRESHOLD reads 0x%08h after a write acknowledged at %0.3f ns and a core reset from %0.3f to %0.3f ns, expected 0x%08h",
+                       data, acknowledged_ns, core_reset_ns, core_release_ns, expected));
       end
       shadow[REG_EST_THRESHOLD] = data;
+    end
+    note($sformatf("writes acknowledged before the core reset: %0d, during it: %0d, after it: %0d", acks_before, acks_during, acks_after));
+    if (acks_before == 0 || acks_during == 0 || acks_after == 0) begin
+      fail("the write sweep did not reach an acknowledge before, during and after the core reset");
     end
 
     // mid-pass
