@@ -66,3 +66,30 @@ reason = "request and acknowledge levels of the four-phase register handshake"
 scheme = "qualified"
 from = ["u_cfg.p_write", "u_cfg.p_addr", "u_cfg.p_wdata", "u_regs.rdata_hold"]
 reason = "payload and read data are held while the request or acknowledge level is high and sampled only behind its synchronizer"
+
+# FAULTS
+[[fault]]
+name = "late_report"
+patch = "tests/faults/late_report.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "crossed_scan_chains"
+build = "python3 tests/faults/scan_netlist.py swap-si build/flow/orfs/results/asap7/rfc/eco/6_final.v"
+command = "make scan-shift RESULTS=build/flow/orfs/results/asap7/rfc/eco"
+says = "reaches scan_in"
+needs = ["build/flow/orfs/results/asap7/rfc/eco/6_final.v"]
+
+[[fault]]
+name = "scan_enable_held_low"
+build = "python3 tests/faults/scan_netlist.py hold-se build/flow/orfs/results/asap7/rfc/eco/6_final.v"
+command = "make scan-shift RESULTS=build/flow/orfs/results/asap7/rfc/eco"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/orfs/results/asap7/rfc/eco/6_final.v"]
+
+[[fault]]
+name = "ungated_lane_bank"
+build = "python3 tests/faults/ungate_bank.py build/flow/orfs/results/asap7/rfc/eco/6_final.def u_lane3. u_acc3."
+command = "make gated-flops RESULTS=build/flow/orfs/results/asap7/rfc/eco"
+says = "below 90%"
+needs = ["build/flow/orfs/results/asap7/rfc/eco/6_final.def"]
