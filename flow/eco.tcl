@@ -11,9 +11,6 @@ read_sdc $::env(ECO_SDC)
 set block [ord::get_db_block]
 set new_cells {}
 
-remove_fillers
-global_route -start_incremental
-
 proc driven_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -73,6 +70,7 @@ proc reaches_back {net target} {
 }
 
 set test_mode_net [[$block findBTerm test_mode] getNet]
+set bypasses {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match OA222x2_* $master]} {
@@ -100,15 +98,54 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$kept eq ""} {
-    continue
+  if {$kept ne ""} {
+    lappend bypasses [list $inst $kept [dict get $pins Y]]
   }
+}
+
+# RESET CLEARS
+proc reset_clears {port} {
+  set clears [lsearch -all -inline -regexp \
+    [lmap iterm [driven_loads [[[ord::get_db_block] findBTerm $port] getNet]] {
+      list $iterm [[$iterm getMTerm] getName]
+    }] {RESETN|SETN}]
+  list $clears [lmap entry $clears { get_pins [[[lindex $entry 0] getInst] getName]/[lindex $entry 1] }]
+}
+
+proc removal_slack {pins} {
+  tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_min }]
+}
+
+set removal_margin 10.0
+estimate_parasitics -placement
+set short_removal {}
+foreach port {rst_core_n rst_cfg_n} {
+  set slack [removal_slack [lindex [reset_clears $port] 1]]
+  puts [format "reset removal %s: %.1f ps before the ECO" $port $slack]
+  if {$slack < $removal_margin} {
+    lappend short_removal $port
+  }
+}
+
+# NOTHING TO MEND
+# The flow now leaves neither fault, so the stage normally writes the layout unchanged.
+if {![llength $bypasses] && ![llength $short_removal]} {
+  puts "ECO: no reset bypass to mend and removal met at every synchronizer clear; layout unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  return
+}
+
+remove_fillers
+global_route -start_incremental
+
+foreach bypass $bypasses {
+  lassign $bypass inst kept output
+  set master [[$inst getMaster] getName]
 
   # The two cells differ in pin count, so the OA22 is made anew in the OA222's place.
   set name [$inst getName]
   set location [$inst getLocation]
   set orientation [$inst getOrient]
-  set output [dict get $pins Y]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster [string map {OA222x2 OA22x2} $master]] $name]
   $inst setLocation {*}$location
@@ -125,15 +162,10 @@ foreach inst [$block getInsts] {
 # RESET REMOVAL
 # Hold cells go between each reset pin's input buffer and the synchronizer clears until
 # removal in shift mode has the margin at every corner.
-set removal_margin 10.0
 set delay_cell HB4xp67_ASAP7_75t_R
-foreach port {rst_core_n rst_cfg_n} {
-  set clears [lsearch -all -inline -regexp \
-    [lmap iterm [driven_loads [[$block findBTerm $port] getNet]] {
-      list $iterm [[$iterm getMTerm] getName]
-    }] {RESETN|SETN}]
-  set clear_pins [lmap entry $clears { get_pins [[[lindex $entry 0] getInst] getName]/[lindex $entry 1] }]
-  set slack [tcl::mathfunc::min {*}[lmap pin $clear_pins { get_property $pin slack_min }]]
+foreach port $short_removal {
+  lassign [reset_clears $port] clears clear_pins
+  set slack [removal_slack $clear_pins]
   set added 0
   while {$slack < $removal_margin} {
     if {$added == 6} {
@@ -145,12 +177,10 @@ foreach port {rst_core_n rst_cfg_n} {
       -buffer_name ${port}_removal -net_name ${port}_removal]
     lappend new_cells [$block findInst [get_full_name $cell]]
     estimate_parasitics -placement
-    set slack [tcl::mathfunc::min {*}[lmap pin $clear_pins { get_property $pin slack_min }]]
+    set slack [removal_slack $clear_pins]
     incr added
   }
-  if {$added} {
-    puts [format "reset removal %s: %d %s, slack %.1f ps" $port $added $delay_cell $slack]
-  }
+  puts [format "reset removal %s: %d %s, slack %.1f ps" $port $added $delay_cell $slack]
 }
 
 # PLACEMENT
