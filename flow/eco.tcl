@@ -132,7 +132,7 @@ foreach port {rst_core_n rst_cfg_n} {
 if {![llength $bypasses] && ![llength $short_removal]} {
   puts "ECO: no reset bypass to mend and removal met at every synchronizer clear; layout unchanged"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  return
+  exit
 }
 
 remove_fillers
