@@ -1067,13 +1067,15 @@ module rfc_tb;
     report_limit = REPORT_LIMIT + 275 * (4 - lanes);
   endtask
 
+  real power_on_ns = 100.2;  // +power_on_ns, 64 ns at least
+
   // The resets fall after time zero, so that their asynchronous assertion acts on an unknown start.
   task automatic power_on();
     #0.1;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     shadow_reset();
-    #100.2;
+    #(power_on_ns);
     rst_core_n = 1'b1;
     #7.0;
     rst_cfg_n = 1'b1;
@@ -1945,6 +1947,9 @@ module rfc_tb;
       completion_raised[c] = 1'b0;
       completion_streamed[c] = 1'b0;
       completion_reported[c] = 1'b0;
+    end
+    if ($value$plusargs("power_on_ns=%f", power_on_ns) && power_on_ns < RESET_MIN_NS) begin
+      fail($sformatf("power_on_ns=%0.1f is below the 64 ns minimum reset", power_on_ns));
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
