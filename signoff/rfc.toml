@@ -93,3 +93,12 @@ build = "python3 tests/faults/ungate_bank.py build/flow/orfs/results/asap7/rfc/e
 command = "make gated-flops RESULTS=build/flow/orfs/results/asap7/rfc/eco"
 says = "below 90%"
 needs = ["build/flow/orfs/results/asap7/rfc/eco/6_final.def"]
+
+# GATING BENCH
+# The bench stays at the ports, so the clock gates of masked antennas are watched from a
+# second top around it, by hierarchical reference.
+[[extra_bench]]
+top = "rfc_gating_tb"
+files = ["tb/rfc_tb.sv", "tb/rfc_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=two_lane"]
