@@ -76,30 +76,12 @@ proc arrival_order {members} {
   return $order
 }
 
-# The input of the buffer or inverter that takes the tail flop's output towards the scan
-# output
-proc output_feed {bterm} {
-  set net [$bterm getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      return ""
-    }
-    set feed [$inst findITerm A]
-    set net [$feed getNet]
-    set source [$net getFirstOutput]
-    if {$source ne "NULL" && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
-      return $feed
-    }
-  }
-  return ""
-}
-
 proc is_sync_first_stage {inst} {
   string match *stage1* [$inst getName]
 }
 
 set block [ord::get_db_block]
+set ::scan_out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 estimate_parasitics -placement
 set chain 0
 set restitched 0
@@ -113,27 +95,45 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }
 
-  # The last buffer before the scan output moves to the new tail.
-  set feed [output_feed [$block findBTerm "scan_out\[$chain\]"]]
-  if {$feed eq ""} {
-    error "scan chain $chain reaches its output through no buffer"
+  # The head keeps the net that fed the old head, and a new buffer drives the scan output
+  # from the new tail. The old tail's buffers can also carry functional loads after repair,
+  # so they are never moved.
+  set head_net [[[lindex $members 0] findITerm SI] getNet]
+  set scan_out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver [$scan_out_net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$scan_out_net getITerms]] != 1} {
+    error "scan output $chain is not driven by one cell alone"
   }
   foreach inst $members {
     [$inst findITerm SI] disconnect
   }
-  $feed disconnect
-  [[lindex $order 0] findITerm SI] connect [$scan_in getNet]
+  $driver disconnect
+  [[lindex $order 0] findITerm SI] connect $head_net
   for {set index 1} {$index < [llength $order]} {incr index} {
     set previous [lindex $order [expr {$index - 1}]]
     [[lindex $order $index] findITerm SI] connect [[$previous findITerm QN] getNet]
   }
-  $feed connect [[[lindex $order end] findITerm QN] getNet]
+  set tail [lindex $order end]
+  set buffer [odb::dbInst_create $block $::scan_out_master scan_out_tail_$chain]
+  [$buffer findITerm A] connect [[$tail findITerm QN] getNet]
+  [$buffer findITerm Y] connect $scan_out_net
+  $buffer setLocation {*}[$tail getLocation]
+  $buffer setPlacementStatus PLACED
   puts [format "Scan chain %d: %d flops restitched, arrival %.1f to %.1f ps" $chain [llength $order] \
     [flop_arrival [lindex $order 0]] [flop_arrival [lindex $order end]]]
   incr restitched [llength $order]
   incr chain
 }
 puts "Scan flops restitched: $restitched"
+set loose 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    incr loose
+  }
+}
+if {$loose} {
+  error "$loose scan flops have no scan input after restitching"
+}
 
 # BUFFERS LEFT WITHOUT LOADS
 set removed 1
