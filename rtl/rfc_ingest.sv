@@ -72,6 +72,21 @@ module rfc_ingest (
   logic [15:0]  beat_drift;
   logic         buffer_ready;
 
+  // Antennas 2 and 3 fill the upper half of cor_data. A session without them leaves that half
+  // unloaded, except in a first beat and in fragment 0, which may open a session that needs it.
+  logic west_frag_zero;   // the taps arriving belong to a fragment 0
+  logic keep_upper;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_frag_zero <= 1'b1;
+    end else if (cor_valid & buffer_ready & cor_first) begin
+      west_frag_zero <= (cor_frag == 8'd0);
+    end
+  end
+
+  assign keep_upper = cor_first | west_frag_zero | cfg_mask[2] | cfg_mask[3];
+
   rfc_skid_buffer #(
     .WIDTH (169)
   ) u_buffer (
@@ -81,6 +96,7 @@ module rfc_ingest (
     .in_valid  (cor_valid),
     .in_ready  (buffer_ready),
     .in_data   ({cor_drift, cor_phase, cor_frag, cor_first, cor_data}),
+    .in_keep   ({1'b1, keep_upper, 1'b1}),
     .out_valid (beat_valid),
     .out_ready (beat_ready),
     .out_data  ({beat_drift, beat_phase, beat_frag, beat_first, beat_data})

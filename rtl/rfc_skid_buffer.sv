@@ -8,6 +8,7 @@ module rfc_skid_buffer #(
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
+  input  logic [(WIDTH+63)/64-1:0] in_keep,   // 64-bit slices of in_data that the beat needs
   output logic             out_valid,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data
@@ -40,6 +41,21 @@ module rfc_skid_buffer #(
     end
   end
 
+  // SLICES TO KEEP
+  // A slice that the beat does not need is not loaded, and its stale value is never read.
+  logic [GATES-1:0] skid_keep;
+  logic [GATES-1:0] head_keep;
+
+  assign head_keep = skid_valid ? skid_keep : in_keep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_keep <= '1;
+    end else if (load_skid) begin
+      skid_keep <= in_keep;
+    end
+  end
+
   // ENTRIES
   for (genvar g = 0; g < GATES; g++) begin : g_slice
     localparam int LOW  = 64 * g;
@@ -52,14 +68,14 @@ module rfc_skid_buffer #(
 
     rfc_clock_gate u_cg_head (
       .clk     (clk),
-      .en      (load_head | ~rst_n),
+      .en      ((load_head & head_keep[g]) | ~rst_n),
       .test_en (test_en),
       .gclk    (gclk_head)
     );
 
     rfc_clock_gate u_cg_skid (
       .clk     (clk),
-      .en      (load_skid | ~rst_n),
+      .en      ((load_skid & in_keep[g]) | ~rst_n),
       .test_en (test_en),
       .gclk    (gclk_skid)
     );
