@@ -130,11 +130,12 @@ picture: $(RESULTS)/6_final.def
 include flow/views.mk
 
 # SIGN-OFF
-# The whole sign-off run on the layout after its ECO, then the project's own checks on the
-# same layout. A failing sign-off still runs them, and the target fails if either does.
+# The layout is built to GDS first, then the whole sign-off runs on it after its ECO stage,
+# followed by the project's own checks on the same layout. A failing sign-off still runs
+# them, and the target fails if either does.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 .PHONY: signoff
-signoff:
+signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/rfc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \

@@ -399,7 +399,9 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are high, both clocks run at 10 
      - none
      - as func
 
-Layout times the functional clocks with both test inputs free, so that the scan paths from flop to flop get hold repair as well. In ``func`` the reset pins are bounded to the synchronizers' clear pins by set_max_delay of 943 ps, and removal is not checked there because the synchronizer releases on its own clock. In ``shift`` the reset pins drive the logic directly and are timed as inputs.
+Layout times the functional clocks with both test inputs free, so that the scan paths from flop to flop get hold repair as well. In ``func`` the reset pins are bounded to the synchronizers' clear pins by set_max_delay of 943 ps, and removal is not checked there because the synchronizer releases on its own clock. In ``shift`` the reset pins drive the logic directly and are timed as inputs. The layout constraints time the reset pins as ``shift`` does, arriving at the mean clock edge, so that hold repair also meets removal at the synchronizer clears.
+
+The test-mode bypass in ``rfc_reset_sync`` is built from a kit inverter and AO22 cell inside the wrapper. Synthesis had mapped the written mux to an OA222 with a redundant consensus term, which kept a path from the reset pin through the cell with ``test_mode`` low, and the crossing check of the sign-off failed on it.
 
 Clock gating
 ------------
@@ -426,7 +428,9 @@ Synthesis maps every flop to a DFFHQN of its scan-ready kind, and layout swaps e
 - a chain never ends on the first stage of a synchronizer;
 - each chain ends in a buffer to its ``scan_out`` pin.
 
-SDFH has only a QN output, and each flop's scan input takes the previous flop's QN, so every flop inverts. A chain of odd length therefore returns its input inverted at ``scan_out``. In the current CI layout chains 0 to 14 hold 747 or 748 flops and chain 15 holds 77. ``scan_en`` reaches the 11,289 scan flops through a buffer tree that repair builds.
+Once the clock tree is built, ``flow/scan_restitch.tcl`` reorders every chain within its own flops. The flops are grouped by the clock net that drives them (a leaf of the tree or a gate's output), the groups are taken in order of falling mean clock arrival at the slow corner, and within a group the next flop is the nearest one. A flop then captures no later than its predecessor launches, except where two groups have nearly the same arrival, so the shift paths need few hold buffers. The head keeps the scan input's net and a new buffer drives ``scan_out`` from the new tail, because the buffers after the old tail can carry functional loads after repair.
+
+SDFH has only a QN output, and each flop's scan input takes the previous flop's QN, so every flop inverts. A chain of odd length therefore returns its input inverted at ``scan_out``. Chains 0 to 14 hold 769 or 770 flops and chain 15 holds 77 (run signoff_02). ``scan_en`` reaches the scan flops through a buffer tree that repair builds.
 
 Power
 -----
@@ -441,7 +445,7 @@ The lane mask of the session closes every per-antenna part of a masked antenna f
    * - unit
      - gated by the mask
    * - ingest
-     - the antenna's input and pairing slices, loaded only with a fragment's first beat
+     - the antenna's input and pairing slices, loaded only with a fragment's first beat, and the upper data half of the two-entry input buffer (antennas 2 and 3), loaded only for a first beat, the taps of a fragment 0, or a session that uses antenna 2 or 3
    * - fragment buffer
      - FB1 and FB3 writes and reads and their channel registers when antennas 2 and 3 are both masked, and the antenna's tap slice
    * - lane
