@@ -5,22 +5,23 @@ module rfc_gating_tb;
   rfc_tb bench ();
 
   // SESSION MASK
-  // The mask of the session holds from the acceptance of its fragment 0. Every gate opens
-  // while the core reset is applied, so nothing is checked then.
+  // The mask of a session holds from the acceptance of its fragment 0. Every gate opens
+  // while the core reset is applied and until its synchronizer releases, so nothing is
+  // checked until the third clk_core edge after rst_core_n rises.
   logic [3:0] masked;
-  logic       out_start;
-  logic       fp_start;
   int         watched = 0;
+  int         sessions = 0;         // completed with an antenna masked
+  int         completions_seen = 0;
   longint     masked_cycles = 0;
 
-  assign masked    = bench.dut.rst_n === 1'b1 ? ~bench.session_mask[3:0] : 4'b0000;
-  assign out_start = bench.dut.u_out.start;
-  assign fp_start  = bench.dut.u_fp.start;
+  assign masked = (bench.rst_core_n === 1'b1 && bench.core_edges_released > 2) ? ~bench.session_mask[3:0] : 4'b0000;
 
   always @(posedge bench.clk_core) begin
     if (masked != 4'b0000) begin
       masked_cycles++;
+      sessions += bench.completion_count - completions_seen;
     end
+    completions_seen = bench.completion_count;
   end
 
   final begin
@@ -33,9 +34,10 @@ module rfc_gating_tb;
 endmodule
 
 // GATE WATCH
-// One copy sits in every clock gate. A gate that serves one antenna must stay closed while
-// that antenna is masked. The output and detector units load each antenna's copy of the
-// session shift at their start, masked or not, so those gates may open in that cycle only.
+// One copy sits in every clock-gating cell, which both the RTL and a flattened netlist keep
+// under its instance name. A gate that serves one antenna must stay closed while that
+// antenna is masked. The output and detector units load each antenna's copy of the session
+// shift at their start, masked or not, so those gates may open once per session.
 module rfc_gate_watch (
   input logic clk,
   input logic en
@@ -44,7 +46,7 @@ module rfc_gate_watch (
   string path;
   int    antenna = -1;
   logic  shift_copy = 1'b0;
-  logic  in_output = 1'b0;
+  int    opened = 0;
 
   function automatic logic holds(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -56,7 +58,14 @@ module rfc_gate_watch (
   endfunction
 
   initial begin
-    path = $sformatf("%m");
+    string name;
+    name = $sformatf("%m");
+    path = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] != "\\" && name[i] != " ") begin
+        path = {path, name.substr(i, i)};
+      end
+    end
     for (int a = 0; a < 4; a++) begin
       if (holds(path, $sformatf(".dut.u_lane%0d.", a)) || holds(path, $sformatf(".dut.u_acc%0d.", a))
           || holds(path, $sformatf(".dut.u_out.g_antenna[%0d].", a)) || holds(path, $sformatf(".dut.u_fp.g_antenna[%0d].", a))
@@ -66,22 +75,23 @@ module rfc_gate_watch (
       end
     end
     shift_copy = holds(path, ".u_cg_shift.") && (holds(path, ".dut.u_out.") || holds(path, ".dut.u_fp."));
-    in_output = holds(path, ".dut.u_out.");
     if (antenna >= 0) begin
       rfc_gating_tb.watched++;
     end
   end
 
   always @(posedge clk) begin
-    if (antenna >= 0 && rfc_gating_tb.masked[antenna] && en !== 1'b0
-        && !(shift_copy && (in_output ? rfc_gating_tb.out_start : rfc_gating_tb.fp_start))) begin
-      $error("clock gate of masked antenna %0d enabled (en = %b)", antenna, en);
+    if (antenna >= 0 && rfc_gating_tb.masked[antenna] && en !== 1'b0) begin
+      opened++;
+      if (!shift_copy || opened > rfc_gating_tb.sessions) begin
+        $error("clock gate of masked antenna %0d enabled (en = %b)", antenna, en);
+      end
     end
   end
 
 endmodule
 
-bind rfc_clock_gate rfc_gate_watch u_watch (
-  .clk (clk),
-  .en  (en)
+bind ICGx1_ASAP7_75t_R rfc_gate_watch u_watch (
+  .clk (CLK),
+  .en  (ENA)
 );
