@@ -118,3 +118,33 @@ Second review
      - serious
      - A fragment 0 abandons an incomplete session. Any other unexpected number is accepted, discarded and flagged, and the session stays invalid until the next fragment 0.
      - ``test=sessions`` (fragments 0 to 4, then a new session)
+
+Third review
+------------
+
+The closure changes after RTL freeze were read the same way before their layout runs: the input buffer's upper half loaded only for sessions that need it, the reset bypass built from kit cells, the scan chains restitched after the clock tree, and removal at the synchronizer clears timed in layout. The reader found no fault in the first, second and fourth. Working the input buffer cases brought out T2, which concerns a rule that only the interface specification gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The restitch orders each chain by clock leaf, and the ungated flops of the clk_cfg chain, among them the acknowledge synchronizer, form its last group. A nearest-neighbour walk could end the chain on the synchronizer's first stage, and the plan stated no rule against it after the restitch.
+     - medium
+     - The restitch moves such a tail one place up, as the first stitch does, and the plan now says so.
+     - sign-off crossings check on the final layout (run signoff_03)
+   * - T2
+     - Read from the plan alone: a session of two or more fragments with ``LANE_MASK`` bit 0 clear never writes ACC0, so the estimator would correlate antenna 0 against whatever ACC0 held from an earlier session, and the CIR of antennas 1 to 3 would depend on history.
+     - none
+     - No such session exists, because ``LANE_MASK`` bit 0 always reads one and a write cannot clear it (interface specification, Registers). The plan did not say so, and now states it with the estimator.
+     - ``test=sessions`` (lane mask bit 0 written low)
+   * - T3
+     - The plan gave 747 or 748 flops a chain from an older netlist.
+     - minor
+     - The chain lengths are restated from the final netlist.
+     - ``build/views/rfc_top_scan.txt`` from ``make views``

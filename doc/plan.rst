@@ -13,7 +13,7 @@ Taps move west to east at one tap index (all four antennas) per cycle.
 - Ingest (``rfc_ingest``) accepts the correlator bus, pairs consecutive taps so that each SRAM word holds two taps, and writes the fragment into the free bank of the fragment buffer. It checks the header and the fragment order, and paces the bus (see Sequencing).
 - The fragment buffer (``rfc_frag_buffer``) is four SRAMs in two banks. FB0 holds antennas 0 and 1 of bank A, FB1 antennas 2 and 3 of bank A, FB2 and FB3 the same for bank B. Fragment k goes to bank A when k is even and to bank B when k is odd.
 - The sequencer (``rfc_sequencer``) runs the session. It starts the drift estimator, computes the fragment's alignment parameters once, runs the combining pass and then the output stream.
-- The drift estimator (``rfc_drift_est``) runs for fragments 1 to N-1. It correlates antenna 0 of the new fragment against the running sum of antenna 0 over a 64-tap window at three lags.
+- The drift estimator (``rfc_drift_est``) runs for fragments 1 to N-1. It correlates antenna 0 of the new fragment against the running sum of antenna 0 over a 64-tap window at three lags. Antenna 0 is therefore always combined: bit 0 of ``LANE_MASK`` always reads one.
 - Four correction lanes (``rfc_lane``) each take one antenna's taps in order, interpolate (``rfc_interp``), round (``rfc_round``) and rotate (``rfc_cordic_rot``).
 - Four accumulators (``rfc_accum``), one per antenna, add the lane's taps into their SRAM by read-modify-write.
 - The first-path detector (``rfc_fp_detect``) watches the final fragment's write-back after the output shift, and reports as soon as the first path is decided.
@@ -428,7 +428,7 @@ Synthesis maps every flop to a DFFHQN of its scan-ready kind, and layout swaps e
 - a chain never ends on the first stage of a synchronizer;
 - each chain ends in a buffer to its ``scan_out`` pin.
 
-Once the clock tree is built, ``flow/scan_restitch.tcl`` reorders every chain within its own flops. The flops are grouped by the clock net that drives them (a leaf of the tree or a gate's output), the groups are taken in order of falling mean clock arrival at the slow corner, and within a group the next flop is the nearest one. A flop then captures no later than its predecessor launches, except where two groups have nearly the same arrival, so the shift paths need few hold buffers. The head keeps the scan input's net and a new buffer drives ``scan_out`` from the new tail, because the buffers after the old tail can carry functional loads after repair.
+Once the clock tree is built, ``flow/scan_restitch.tcl`` reorders every chain within its own flops. The flops are grouped by the clock net that drives them (a leaf of the tree or a gate's output), the groups are taken in order of falling mean clock arrival at the slow corner, and within a group the next flop is the nearest one. A flop then captures no later than its predecessor launches, except where two groups have nearly the same arrival, so the shift paths need few hold buffers. As in the first stitch, a tail that is the first stage of a synchronizer moves one place up. The head keeps the scan input's net and a new buffer drives ``scan_out`` from the new tail, because the buffers after the old tail can carry functional loads after repair.
 
 SDFH has only a QN output, and each flop's scan input takes the previous flop's QN, so every flop inverts. A chain of odd length therefore returns its input inverted at ``scan_out``. Chains 0 to 14 hold 769 or 770 flops and chain 15 holds 77 (run signoff_02). ``scan_en`` reaches the scan flops through a buffer tree that repair builds.
 
@@ -445,7 +445,7 @@ The lane mask of the session closes every per-antenna part of a masked antenna f
    * - unit
      - gated by the mask
    * - ingest
-     - the antenna's input and pairing slices, loaded only with a fragment's first beat, and the upper data half of the two-entry input buffer (antennas 2 and 3), loaded only for a first beat, the taps of a fragment 0, or a session that uses antenna 2 or 3
+     - the antenna's input and pairing slices, loaded only with a fragment's first beat, and the upper data half of the two-entry input buffer (antennas 2 and 3), loaded only for a first beat, the taps of a fragment 0, or a session that uses antenna 2 or 3. Whether the taps belong to a fragment 0 is registered from the header when the first beat enters the buffer, because the snapshot is taken only when that beat leaves it
    * - fragment buffer
      - FB1 and FB3 writes and reads and their channel registers when antennas 2 and 3 are both masked, and the antenna's tap slice
    * - lane
