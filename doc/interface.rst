@@ -249,7 +249,7 @@ Resets
 ------
 
 - A core reset (``rst_core_n`` low) clears every core register to its reset value, abandons any session, and drops ``cor_ready``, ``cir_valid`` and ``fp_valid`` at once. The SRAM contents are kept but are no longer valid. A register access that the host side still holds is taken again by the core once it leaves reset, because the request level stays up and the payload is held.
-- A register write that meets a core reset ends as its ``cfg_ack`` says. If ``cfg_ack`` rises before ``rst_core_n`` rises again, the register holds its reset value after the reset, and if it rises later, the register holds the written value. An acknowledge during the reset can only come from a write that the core carried out before the reset began, and the reset then clears it. A write that the core had not carried out is acknowledged only after the reset, once the core has taken it again. Which case a write meets depends on the phase of the two clocks, but the outcome never departs from this rule.
+- A register write whose handshake overlaps a core reset ends as its ``cfg_ack`` shows. If ``cfg_ack`` rises before ``rst_core_n`` rises again, the register holds its reset value after the reset. If it rises later, the register holds the written value. An acknowledge during the reset comes only from a write that the core carried out before the reset began, which the reset then clears. A write that the core had not yet carried out is taken again after the reset and acknowledged then. Which case a write meets depends on the phase of the two clocks.
 - A read acknowledged during the core reset returns the value from before it, and a read taken again after the reset returns the value after it.
 - A ``clk_cfg`` reset (``rst_cfg_n`` low) drops ``cfg_ack`` at once and withdraws the request level. If the core had already seen the request, it completes the access with the held payload and then lowers its acknowledge. The core function is not disturbed.
 - Either reset must be held for at least 16 ``clk_cfg`` cycles (64 ns). The first access after a reset may be offered in the first cycle after the reset pin rises, and waits until the synchronizers have released.
