@@ -22,3 +22,11 @@ EQ_DIR = $(BUILD_DIR)/equivalence
 
 equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	NUM_CORES=$(NUM_CORES) tools/eqcheck.sh $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_STAGES) $(PLATFORM_DIR) $(RTL_FILES)
+
+# The final netlist, after the tree, the chain restitch, repair and the ECO stage, against the
+# RTL. It reads the layout as built and never starts the flow.
+FINAL_EQ_DIR = $(BUILD_DIR)/equivalence_final
+
+final-equivalence:
+	@test -f $(ECO_RESULTS)/6_final.v || { echo "FAIL no final netlist $(ECO_RESULTS)/6_final.v"; exit 1; }
+	NUM_CORES=$(NUM_CORES) tools/eqcheck.sh $(FINAL_EQ_DIR) $(ECO_RESULTS)/6_final.v $(SYNTH_STAGES) $(PLATFORM_DIR) $(RTL_FILES)
