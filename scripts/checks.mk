@@ -21,9 +21,9 @@ POWER_CORNER  ?= TT
 CLOCK_DESIGN  ?= $(RESULTS)/6_final.def
 CLOCK_SPEF    ?= $(wildcard $(RESULTS)/6_final.spef)
 
-.PHONY: own-checks scan-shift xprop slvt-share gated-flops power-ratios clock-report
+.PHONY: own-checks scan-shift xprop slvt-share gated-flops power-ratios clock-report final-equivalence
 
-own-checks: scan-shift xprop slvt-share gated-flops power-ratios clock-report
+own-checks: scan-shift xprop slvt-share gated-flops power-ratios clock-report final-equivalence
 
 scan-shift:
 	tools/scan_sim.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift
