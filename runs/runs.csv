@@ -15,3 +15,5 @@ route_01,2026-12-24,6_final,12.9,0.0,10.3,0,0,21972,extracted; setup at SS and h
 signoff_01,2026-12-24,6_final,18.6,0.0,-25.4,,0,21972,full sign-off at SS/TT/FF; hold is removal at the u_rst_cfg clears in shift mode; FAIL on structure crossings slack record
 eco_01,2026-12-24,6_final,12.9,0.0,10.3,,0,21973,reset bypass OA222 to OA22 twice and one hold cell before the u_rst_cfg clears; sign-off slack electrical clocks structure crossings pass
 signoff_02,2026-12-24,6_final,18.6,0.0,7.8,,0,21973,full sign-off after eco_01 at SS/TT/FF; PASS; first row set of runs/signoff.csv
+closure_01,2026-12-24,6_final,13.8,0.0,13.0,0,0,21803,fixed outline; kit-cell reset bypass; removal timed in layout; chains restitched by clock leaf after the tree; ECO stage changes nothing; 2104 hold buffers
+closure_02,2026-12-24,6_final,20.6,0.0,14.0,0,0,21728,closure_01 and the input buffer's upper half gated by the session mask; 2882 hold buffers; rebuilt twice with equal DEF and netlist
