@@ -75,8 +75,9 @@ Commands::
    signoff run signoff/rfc.toml --only design,bench --out build/signoff/bench_dev -j 4
    signoff run signoff/rfc.toml --only bench,coverage,mutants --out build/signoff/mutants_dev -j 4
    signoff run signoff/rfc.toml --only faults --out build/signoff/faults_dev -j 4
+   signoff run signoff/rfc.toml --only gatesim --out build/signoff/gatesim_dev -j 4
 
-The mutant run took 13 minutes and each fault run about 5. The coverage figures include the RTL change that leaves the input buffer's upper half unloaded in sessions without antennas 2 and 3.
+The mutant run took 13 minutes and each fault run about 5. A gate-level run (``--only gatesim``) passed all 24 items, so the random-start run also passes on the synthesized and the final netlist. The coverage figures include the RTL change that leaves the input buffer's upper half unloaded in sessions without antennas 2 and 3.
 
 Open and unchecked
 ------------------
