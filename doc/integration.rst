@@ -86,7 +86,7 @@ Read-back
 Outline and pins
 ----------------
 
-The core is 1.6 times as wide (west to east) as it is tall, with a margin of 1.08 um to the die. In the layout of ``runs/place_02.rst`` the core is 244.5 x 152.8 um and the die 246.7 x 154.9 um. The outline is frozen at RTL freeze.
+The die is 247.428 x 155.453 um (38,463 um2) with its origin at the lower left, and the core is 1.08 to 246.348 um by 1.08 to 154.373 um, 1.6 times as wide (west to east) as it is tall. Both are fixed numbers in the flow settings, set at RTL freeze, so a new netlist does not move the outline or the pins.
 
 .. list-table::
    :header-rows: 1
@@ -166,12 +166,12 @@ The block has full scan in sixteen chains, ``scan_in[i]`` to ``scan_out[i]``. ``
      - flops
    * - 0 to 14
      - ``clk_core``
-     - 747 or 748 each in the current layout
+     - 769 or 770 each (run signoff_03)
    * - 15
      - ``clk_cfg``
-     - 77 in the current layout
+     - 77 (run signoff_03)
 
-- The chains are stitched by location after global placement, so their lengths move a little with every layout. The tracer (``scripts/scan_shift.py``) prints each chain's length and inversion for a given netlist.
+- The chains are stitched by location after global placement and reordered by clock leaf after the clock tree, so their lengths and order move a little with every layout. ``rfc_top_scan.txt`` among the views gives each chain's length, inversion and flop order for the delivered netlist.
 - Every flop is an SDFH, which has only a QN output, so each flop inverts. A chain of odd length returns its input inverted.
 - The flops of the reset synchronizers and the SRAMs are not on the chains.
 - ``scan_en`` is a single port that feeds a buffer tree inside the block.
