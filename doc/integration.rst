@@ -6,7 +6,7 @@ Pika-RFC is delivered as one flat ASAP7 hard macro, ``rfc_top``, that combines t
 Views
 -----
 
-The hand-off views are written by ``make views`` from the final layout after the ECO stage (``build/flow/orfs/results/asap7/rfc/eco/6_final.*``) into ``build/views/``, and ``make views-check`` reads them back. Every view is copied or written by a script from that layout and the project's constraints, so a new layout or a change of constraints gives new views with nothing typed in by hand. The last whole sign-off on the final layout passed in both modes at SS, TT and FF (run signoff_02). ``tools/README.rst`` names the tool for each step.
+The hand-off views are written by ``make views`` from the final layout after the ECO stage (``build/flow/orfs/results/asap7/rfc/eco/6_final.*``) into ``build/views/``, and ``make views-check`` reads them back. Every view is copied or written by a script from that layout and the project's constraints, so a new layout or a change of constraints gives new views with nothing typed in by hand. The last whole sign-off on the final layout passed in both modes at SS, TT and FF (run signoff_03). ``tools/README.rst`` names the tool for each step.
 
 .. list-table::
    :header-rows: 1
@@ -187,33 +187,40 @@ Timing assumptions
 Power
 -----
 
+Standard-cell power comes from three gate-level runs of the top-level testbench on the final netlist (the four-lane workload, the same traffic with antennas 2 and 3 masked, and the idle run), at the typical corner with the extracted parasitics and the SRAMs left out. The sign-off's own power figure is the total at the workload, SRAMs included.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
      - measured
-   * - idle (clock running, no fragment), standard cells
-     - at most 15% of four-lane full load
-     - 2.09 mW, 10.6% (run checks_01, typical corner, extracted)
+   * - four-lane full load, standard cells
+     - none
+     - 19.93 mW (run signoff_03, own checks)
    * - two active lanes, standard cells
      - at most 60% of four-lane full load
-     - 11.71 mW, 59.2% (run checks_01)
-   * - four-lane full load
+     - 11.76 mW, 59.0% (run signoff_03, own checks)
+   * - idle (clock running, no fragment), standard cells
+     - at most 15% of four-lane full load
+     - 2.25 mW, 11.3% (run signoff_03, own checks)
+   * - whole block at the workload, SRAMs included
      - none
-     - 19.78 mW of standard cells (run checks_01)
+     - 54.5 mW, of which 36.1 mW in the SRAMs (run signoff_03)
    * - each SRAM while active, for IR analysis
      - 1.5 mW (model)
      - none
    * - static IR drop, per rail
      - at most 2%
-     - not measured yet
+     - 0.52%, 3.6 mV (run signoff_03)
+
+``runs/power_01.rst`` breaks the three runs down by unit and class. The clock tree above the clock gates (about 1.3 mW) runs in every mode, and with the two active lanes and the estimator it sets the two-lane ratio.
 
 Sign-off state
 --------------
 
-The whole sign-off gave SIGNOFF PASS on the final layout (run signoff_02), and the project's own checks (scan shift through every chain, the four-state reset runs, the SLVT share, the gated share, the power ratios and the clock report) passed on the same layout (runs checks_01 and signoff_02). Open items, if any, stand in ``signoff/pending``. Note these margins:
+The whole sign-off gave SIGNOFF PASS on the final layout (run signoff_03), with the ECO stage leaving the routed layout unchanged, and the project's own checks (scan shift through every chain, the four-state and random-start reset runs, the SLVT share, the gated share, the power ratios, the clock report and the equivalence of the final netlist) passed on the same layout. Open items, if any, stand in ``signoff/pending``. Note these margins:
 
-- the two-lane power ratio is 59.2% against 60%;
-- hold at FF is +7.8 ps, and setup at SS is +18.6 ps;
-- static IR drop (0.50%) is fed over all the block's M9 straps, so the chip grid's own drop comes on top.
+- the two-lane power ratio is 59.0% against 60%;
+- hold at FF is +14.0 ps, and setup at SS is +26.8 ps;
+- static IR drop (0.52%) is fed over all the block's M9 straps, so the chip grid's own drop comes on top.
