@@ -416,7 +416,7 @@ Three gates keep the reset out of their enable, because a reset load would move 
 
 These flops start unknown and are read only after an access has loaded them.
 
-The gating check (``scripts/gated_flops.tcl``) traces each flop's clock back to a gate or a port. On the synthesized netlist of the current RTL and after its global placement in the CI flow it finds 10,975 of 11,293 flops (97.2%) behind 252 gates, with at most 64 flops on one gate. The 318 ungated flops are valid, handshake and control flops, 310 on clk_core and 8 on clk_cfg. No run record holds these figures yet.
+The gating check (``scripts/gated_flops.tcl``) traces each flop's clock back to a gate or a port. On the final layout of run signoff_03 it finds 11,308 of 11,632 flops (97.2%) behind the gates, with at most 64 flops on one gate. The 324 ungated flops are valid, handshake and control flops.
 
 Scan
 ----
@@ -435,7 +435,7 @@ SDFH has only a QN output, and each flop's scan input takes the previous flop's 
 Power
 -----
 
-Every gate enable comes from a valid flop, so while the block is idle every gate is shut. The idle floor is then the clock tree up to the 252 gate cells, the 318 ungated flops, the SRAM clock pins and leakage. The estimator is gated outside its run.
+Every gate enable comes from a valid flop, so while the block is idle every gate is shut. The idle floor is then the clock tree up to the gate cells, the 324 ungated flops, the SRAM clock pins and leakage. The estimator is gated outside its run.
 
 The lane mask of the session closes every per-antenna part of a masked antenna for the whole session:
 
@@ -457,7 +457,7 @@ The lane mask of the session closes every per-antenna part of a masked antenna f
    * - output
      - the antenna's capture registers, the FIFO half of an antenna pair that is wholly masked, and the output register half of that pair, loaded with zeros once at the start
 
-On the first routed layout the two-lane run takes 59.2% and the idle run 10.6% of the four-lane standard-cell power (19.78 mW at the typical corner, run checks_01). Wiring and the clock tree above the gates do not follow the mask, so the two-lane ratio has less than one point of margin.
+On the signed-off layout the two-lane run takes 59.0% and the idle run 11.3% of the four-lane standard-cell power (19.93 mW at the typical corner, run signoff_03). ``runs/power_01.rst`` breaks the runs down by unit and class. A masked antenna's lane and accumulator draw about 0.05 mW each, and the clock tree above the gates (about 1.3 mW) does not follow the mask, so the two-lane ratio keeps one point of margin.
 
 Floorplan
 ---------
