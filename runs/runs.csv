@@ -18,3 +18,4 @@ signoff_02,2026-12-24,6_final,18.6,0.0,7.8,,0,21973,full sign-off after eco_01 a
 closure_01,2026-12-24,6_final,13.8,0.0,13.0,0,0,21803,fixed outline; kit-cell reset bypass; removal timed in layout; chains restitched by clock leaf after the tree; ECO stage changes nothing; 2104 hold buffers
 closure_02,2026-12-24,6_final,20.6,0.0,14.0,0,0,21728,closure_01 and the input buffer's upper half gated by the session mask; 2882 hold buffers; rebuilt twice with equal DEF and netlist
 signoff_03,2026-12-24,6_final,26.8,0.0,14.0,0,0,21729,full sign-off of closure_02 at SS/TT/FF with --record; PASS 29 checks; ECO stage changed nothing; own checks pass
+release_1.0,2026-12-24,6_final,26.8,0.0,14.0,0,0,21729,clean checkout of d9430eb; make signoff with --release; SIGNOFF PASS 30 checks with record compared; own checks pass; DEF equal to signoff_03
