@@ -69,7 +69,7 @@ Timing models
 - The models are written without ``set_driving_cell``, so the chip counts the driver of each input once, in its own netlist.
 - The setup and hold arcs of the inputs contain the block's 5% OCV derate. The clock-to-output arcs do not, and the chip's own derate applies to them as to any cell. ``port_budgets.txt`` agrees with the block's timer only under this reading.
 - The models leave out exceptions given with ``-through`` or ``-to``. The reset pins are bounded in the SDC by ``set_max_delay`` only, so their arcs in the models carry no budget.
-- ``rfc_top.spef`` is the flow's own extraction. Timed flat with it at SS, one lane path (``u_lane1.coef_held[1]`` to ``u_lane1.u_interp.g_tap[0].held_q[22]``) reads -2.5 ps of setup slack, where the sign-off's extraction gives +26.8 ps (runs views_01 and signoff_03). The difference between the two extractions is not resolved.
+- ``rfc_top.spef`` is the flow's own extraction. Timed flat from the netlist, this SPEF and ``sdc/rfc_func.sdc`` with only SS loaded, one lane path (``u_lane1.coef_held[1]`` to ``u_lane1.u_interp.g_tap[0].held_q[22]``) reads -2.5 ps of setup slack, where the flow's own session with the same SPEF gives +20.6 ps and the sign-off +26.8 ps (runs views_01 and signoff_03). The cause is not found.
 - ``fakeram_256x128`` has a typical-corner timing model only, which the constraints derate by 10%. Every timing figure of the block that passes through an SRAM is therefore an estimate, in the sign-off reports as in the views. The header of each Liberty file lists the ports whose arcs pass through an SRAM, or states that none do.
 
 ``port_budgets.txt`` gives, for every port and both corners, the setup and hold arcs at zero input slew and 10 fF of load, the slack that each arc leaves at its budget (west 380 ps and east 470 ps on clk_core, north 1.8 ns on clk_cfg, scan ports as in the SDC) and the timer's own slack at that port in the same session. The two slacks must agree, apart from the clock reconvergence credit that the timer gives and a model cannot hold, and every setup budget must be met, or ``make views`` fails. Where the hold arc of an input is longer than its 0 ps minimum budget allows, the file lists the port group with the amount. The sign-off constraints cover such an input with the delay of the ``BUFx4_ASAP7_75t_R`` that drives every input, so the chip must put at least that delay in front of each input listed.

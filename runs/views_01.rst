@@ -22,11 +22,31 @@ The read-back times the netlist with the handed-over SPEF, which is the flow's o
 extraction, in a session with only SS loaded. It gave a worst setup slack of -2.5 ps
 on one lane path (``u_lane1.coef_held[1]`` to
 ``u_lane1.u_interp.g_tap[0].held_q[22]``), and +22.7 ps of hold. The sign-off, with its
-own extraction, gives +26.8 ps on the same path (run signoff_03). The data path is 30 ps
-slower with the flow's SPEF (the OA331 cell on it alone by 14 ps), and the clock paths
-agree. The flow's final report, with both corners loaded and the same SPEF read for
-each, gave +20.6 ps. The check does not judge slack, so it passed.
+own extraction, gives +26.8 ps on the same path (run signoff_03). The clock paths agree
+within 2 ps, and the data path differs:
 
-A chip team that times the block flat with ``rfc_top.spef`` will therefore see this
-path about 2.5 ps short at SS, although the block signs off. We have not resolved the
-difference between the two extractions, and list it as open.
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - data path from the launching clock pin
+     - OA331 cell on the path
+   * - read-back: netlist, SPEF, SS alone
+     - 869.7 ps
+     - 57.0 ps
+   * - flow database, same SPEF read for SS and FF, both corners loaded
+     - 846.6 ps
+     - 43.3 ps
+   * - sign-off, its own extraction at SS
+     - 838.3 ps
+     - 42.8 ps
+
+The SPEF annotates every driven net in the read-back (the 108 drivers that it reports
+unannotated are full-adder carry outputs with no net), so the extraction itself is not
+the cause. We have not found why the single-corner session of the netlist times this
+path 23 ps slower than the flow's session with the same parasitics. The check does not
+judge slack, so it passed.
+
+A chip team that times the block flat from ``rfc_top.v``, ``rfc_top.spef`` and
+``sdc/rfc_func.sdc`` in such a session will see this path about 2.5 ps short at SS,
+although the block signs off. This stays open.

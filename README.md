@@ -47,7 +47,7 @@ Every figure below names the run that produced it. The design is flat, so the si
 
 - The two-lane power ratio is 59.0% against 60%, one point of margin where three were aimed at. The masked antennas draw about 0.2 mW; the rest is the clock tree above the gates, the two active lanes and the shared units (`runs/power_01.rst`).
 - Hold buffers vary by several hundred from one layout to the next (2,104 and 2,882 in runs closure_01 and closure_02).
-- Timed flat with the handed-over SPEF (the flow's extraction), one lane path reads -2.5 ps of setup slack at SS, against +26.8 ps with the sign-off's extraction (`runs/views_01.rst`).
+- Timed flat from the handed-over netlist, SPEF and SDC with only SS loaded, one lane path reads -2.5 ps of setup slack, against +20.6 ps in the flow's own session with the same SPEF and +26.8 ps at sign-off; the cause is not found (`runs/views_01.rst`).
 - Static IR is fed over all the block's M9 straps; the chip's bump pitch is not modelled.
 - Five mutant survivors are reachable by no port-level test, with the reasons in `tb/README.rst`.
 
