@@ -89,11 +89,13 @@ hold buffers ends on.
      - nothing to mend, layout unchanged
      - nothing to mend, layout unchanged
 
-The ECO stage of both runs reported::
+The ECO stage of closure_01 reported::
 
-   reset removal rst_core_n: 61.6 ps before the ECO
+   reset removal rst_core_n: 62.1 ps before the ECO
    reset removal rst_cfg_n: 17.0 ps before the ECO
    ECO: no reset bypass to mend and removal met at every synchronizer clear; layout unchanged
+
+and that of closure_02, with the same last line, 42.5 ps and 20.1 ps.
 
 The crossings and structure checks of the sign-off passed on the closure_01 layout,
 which the ECO stage had left unchanged (``--only crossings,structure``, 7 of 7 items
