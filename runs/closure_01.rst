@@ -99,8 +99,9 @@ and that of closure_02, with the same last line, 42.5 ps and 20.1 ps.
 
 The crossings and structure checks of the sign-off passed on the closure_01 layout,
 which the ECO stage had left unchanged (``--only crossings,structure``, 7 of 7 items
-each). Two rebuilds of closure_02 from synthesis gave the same DEF and netlist (equal
-MD5 sums) at 8 threads.
+each). A rebuild of closure_02 from the floorplan gave the same DEF and netlist (equal MD5
+sums) at 8 threads, and the release build from synthesis in a clean checkout gave the
+same DEF again (run release_1.0).
 
 Notes
 -----
