@@ -12,7 +12,7 @@ EQ_NETLIST   := $(RESULTS)/$(EQ_STAGE).v
 
 include tools/tools.mk
 include tests/unit.mk
--include scripts/checks.mk
+include scripts/checks.mk
 
 # LAYOUT
 FLOW_HOOKS := flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
@@ -141,7 +141,8 @@ signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
 	  $(MAKE) own-checks RESULTS=$(ECO_RESULTS) || status=1; \
 	else \
-	  echo "no own-checks target in scripts/checks.mk"; \
+	  echo "FAIL no own-checks target in scripts/checks.mk"; \
+	  status=1; \
 	fi; \
 	exit $$status
 
