@@ -13,6 +13,7 @@ EQ_NETLIST   := $(RESULTS)/$(EQ_STAGE).v
 include tools/tools.mk
 include tests/unit.mk
 include scripts/checks.mk
+include eco/gain.mk
 
 # LAYOUT
 FLOW_HOOKS := flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
@@ -94,6 +95,34 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# FUNCTIONAL ECO
+# The unity-gain coefficients go into release 1.0's routed layout as a variant of their
+# own. The plan compares the layout's netlist with a synthesis of the patched RTL and
+# names the cells to add and remove. The stage then edits, places and routes only those.
+GAIN_RESULTS       := $(WORK_HOME)/results/asap7/rfc/gain
+GAIN_SYNTH_NETLIST ?= build/gain/synth/rfc_top.v
+GAIN_LIBRARIES     := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*
+
+$(GAIN_RESULTS)/eco_plan.tcl: $(ECO_RESULTS)/6_final.v $(GAIN_SYNTH_NETLIST) $(SYNTH_NETLIST) \
+    flow/eco_plan.py flow/eco_netlist.py
+	mkdir -p $(GAIN_RESULTS)
+	python3 flow/eco_plan.py --layout $(ECO_RESULTS)/6_final.v --synthesis $(GAIN_SYNTH_NETLIST) \
+	  --old-synthesis $(SYNTH_NETLIST) --registers 'u_seq.lane_coef*' --libraries '$(GAIN_LIBRARIES)' --prefix eco_gain_ --plan $@.tmp
+	mv $@.tmp $@
+
+$(GAIN_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(GAIN_RESULTS)/eco_plan.tcl flow/eco_gain.tcl
+	cp $(ECO_RESULTS)/6_final.sdc $(GAIN_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=gain run RUN_SCRIPT=$(abspath flow/eco_gain.tcl) RUN_LOG_NAME_STEM=eco_gain \
+	  ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(ECO_RESULTS)/6_final.sdc ECO_PLAN=$(GAIN_RESULTS)/eco_plan.tcl
+
+$(GAIN_RESULTS)/6_final.gds: $(GAIN_RESULTS)/6_1_fill.odb
+	cp $(GAIN_RESULTS)/6_1_fill.sdc $(GAIN_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=gain do-6_report do-gds
+
+.PHONY: gain-eco
+gain-eco: $(GAIN_RESULTS)/6_final.gds
+	$(call REPORT,6_final,6_final.sdc,FLOW_VARIANT=gain SPEF=$(GAIN_RESULTS)/6_final.spef)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
