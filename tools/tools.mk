@@ -5,6 +5,9 @@ PNR_EXE    = /usr/local/bin/laypnr
 PNR        = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES)
 EQ_TOOL    = eqcheck
 
+# Timer settings under which laypnr times as the sign-off does (hand-off views)
+PNR_SIGNOFF_TIMER = tools/signoff_timer.tcl
+
 # SYNTHESIS
 SYNTH_DIR     = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rfc_top.v
