@@ -69,7 +69,7 @@ Timing models
 - The models are written without ``set_driving_cell``, so the chip counts the driver of each input once, in its own netlist.
 - The setup and hold arcs of the inputs contain the block's 5% OCV derate. The clock-to-output arcs do not, and the chip's own derate applies to them as to any cell. ``port_budgets.txt`` agrees with the block's timer only under this reading.
 - The models leave out exceptions given with ``-through`` or ``-to``. The reset pins are bounded in the SDC by ``set_max_delay`` only, so their arcs in the models carry no budget.
-- ``rfc_top.spef`` is the flow's own extraction. Timed flat from the netlist, this SPEF and ``sdc/rfc_func.sdc`` with only SS loaded, one lane path (``u_lane1.coef_held[1]`` to ``u_lane1.u_interp.g_tap[0].held_q[22]``) reads -2.5 ps of setup slack, where the flow's own session with the same SPEF gives +20.6 ps and the sign-off +26.8 ps (runs views_01 and signoff_03). The cause is not found.
+- ``rfc_top.spef`` is extracted from the final layout with the platform's rules, as the sign-off extracts it, and serves SS and FF alike. Timed flat from the netlist, this SPEF and the SDC of each mode, one corner at a time, the block gives the sign-off's worst slacks within 0.5 ps (run views_02). The chip's timer must time the inputs of a gate one by one, as OpenSTA does. A timer that counts inputs carrying one signal as switching together added 23 ps to one lane path once ``scan_en`` was held at 0, and read -2.5 ps of setup at SS there (run views_01).
 - ``fakeram_256x128`` has a typical-corner timing model only, which the constraints derate by 10%. Every timing figure of the block that passes through an SRAM is therefore an estimate, in the sign-off reports as in the views. The header of each Liberty file lists the ports whose arcs pass through an SRAM, or states that none do.
 
 ``port_budgets.txt`` gives, for every port and both corners, the setup and hold arcs at zero input slew and 10 fF of load, the slack that each arc leaves at its budget (west 380 ps and east 470 ps on clk_core, north 1.8 ns on clk_cfg, scan ports as in the SDC) and the timer's own slack at that port in the same session. The two slacks must agree, apart from the clock reconvergence credit that the timer gives and a model cannot hold, and every setup budget must be met, or ``make views`` fails. Where the hold arc of an input is longer than its 0 ps minimum budget allows, the file lists the port group with the amount. The sign-off constraints cover such an input with the delay of the ``BUFx4_ASAP7_75t_R`` that drives every input, so the chip must put at least that delay in front of each input listed.
@@ -82,7 +82,38 @@ Scan chains
 Read-back
 ~~~~~~~~~
 
-``make views-check`` reads the views as they stand in ``build/views/`` and writes its logs into ``build/views-check/``. It reads the kit's technology and cell LEFs, the SRAM LEF and ``rfc_top.lef`` with both Liberty views, and compares the pins of the three. It then links ``rfc_top.v`` against the 15 SS cell libraries and ``fakeram_256x128.lib``, reads ``rfc_top.spef`` and times the netlist with each mode's SDC. It fails on a view that does not read or link, on an SDC that sources a file, names a path, names a missing object or gives an error, and on any unconstrained endpoint.
+``make views-check`` reads the views as they stand in ``build/views/`` and writes its logs into ``build/views-check/``. It reads the kit's technology and cell LEFs, the SRAM LEF and ``rfc_top.lef`` with both Liberty views, and compares the pins of the three. It then links ``rfc_top.v`` against the 15 cell libraries and ``fakeram_256x128.lib`` of one corner, reads ``rfc_top.spef`` and times the netlist with one mode's SDC, for each mode at SS and at FF in a session of its own. It fails on a view that does not read or link, on an SDC that sources a file, names a path, names a missing object or gives an error, and on any unconstrained endpoint.
+
+The worst setup and hold slack of each session are compared with the sign-off report of the same layout (``VIEWS_CHECK_REPORT``, by default ``build/signoff/rfc/report.json``), which must list the DEF that the views were made from. The check fails where a figure is missing, where either slack is negative, or where the two differ by more than 2 ps. On release 1.0 it gave, in ps (run views_02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup, read-back
+     - setup, sign-off
+     - hold, read-back
+     - hold, sign-off
+   * - func SS
+     - 26.8
+     - 26.8
+     - 16.9
+     - 17.0
+   * - func FF
+     - 245.3
+     - 245.8
+     - 14.0
+     - 14.0
+   * - shift SS
+     - 743.2
+     - 743.2
+     - 16.9
+     - 17.0
+   * - shift FF
+     - 848.6
+     - 848.6
+     - 14.0
+     - 14.0
 
 Outline and pins
 ----------------

@@ -1,19 +1,28 @@
 # HAND-OFF VIEWS
-# The views come from the layout after its ECO. VIEW_RESULTS may name a copy of it, which
-# is then read as it stands and never built.
+# The views come from the layout after its ECO. VIEW_RESULTS and VIEW_VARIANT may name
+# another variant's results, or a copy of them, which is then read as it stands and never
+# built. VIEWS_DIR may name another folder for the views.
 VIEW_RESULTS ?= $(ECO_RESULTS)
-VIEWS_DIR    := build/views
+VIEW_VARIANT ?= eco
+VIEWS_DIR    ?= build/views
 VIEWS_WORK   := $(abspath $(VIEWS_DIR)/work)
 VIEW_FINAL    = $(VIEW_RESULTS)/6_final
-VIEW_LAYOUT   = $(VIEW_FINAL).odb $(VIEW_FINAL).spef
+VIEW_LAYOUT   = $(VIEW_FINAL).odb $(VIEWS_DIR)/rfc_top.spef
 
-# The ECO's GDS step writes the rest of the final layout as well.
-$(addprefix $(ECO_RESULTS)/6_final.,odb v spef): | $(ECO_RESULTS)/6_final.gds
+# Timer settings under which the layout tool times as the sign-off does. They name the
+# tool's own commands, so tools.mk gives the file.
+VIEW_TIMER ?= $(PNR_SIGNOFF_TIMER)
+VIEW_TIMER_ENV = VIEW_TIMER=$(if $(strip $(1)),$(abspath $(1)))
+
+# The GDS step of a variant writes the rest of its final layout as well.
+$(addprefix $(ECO_RESULTS)/6_final.,odb v spef def): | $(ECO_RESULTS)/6_final.gds
+$(addprefix $(VIEW_RESULTS)/6_final.,odb v def): | $(VIEW_RESULTS)/6_final.gds
 
 # Each session logs under VIEWS_WORK and shows the log's end when it fails.
 VIEW_RUN = mkdir -p $(VIEWS_WORK) && \
-  $(ORFS) FLOW_VARIANT=eco WORK_HOME=$(VIEWS_WORK) RESULTS_DIR=$(abspath $(VIEW_RESULTS)) \
-  run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) VIEW_DIR=$(abspath $(VIEWS_DIR)) $(3) \
+  $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) WORK_HOME=$(VIEWS_WORK) RESULTS_DIR=$(abspath $(VIEW_RESULTS)) \
+  run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) VIEW_DIR=$(abspath $(VIEWS_DIR)) \
+  VIEW_SPEF=$(abspath $(VIEWS_DIR)/rfc_top.spef) $(3) \
   > $(VIEWS_WORK)/$(2).log 2>&1 || (tail -30 $(VIEWS_WORK)/$(2).log; exit 1)
 
 VIEWS := $(addprefix $(VIEWS_DIR)/,rfc_top.gds rfc_top.lef rfc_top_ss.lib rfc_top_ff.lib \
@@ -23,10 +32,25 @@ VIEWS := $(addprefix $(VIEWS_DIR)/,rfc_top.gds rfc_top.lef rfc_top_ss.lib rfc_to
 views: $(VIEWS)
 	ls -l $(VIEWS)
 
-# LAYOUT, NETLIST AND PARASITICS
+# LAYOUT AND NETLIST
 $(VIEWS_DIR)/rfc_top.%: $(VIEW_FINAL).%
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# PARASITICS
+# Extracted from the layout's DEF by OpenROAD with the platform's rules, as the sign-off
+# extracts, since the layout tool's own extraction reads up to 6 ps of slack apart from it
+# (run views_02). The rules have one corner, so one file serves SS and FF. The DEF's
+# checksum is kept to match the views with the sign-off report of the same layout.
+VIEW_EXTRACT_TOOL ?= openroad -exit -no_splash -threads $(NUM_CORES)
+
+$(VIEWS_DIR)/rfc_top.spef $(VIEWS_DIR)/timing/layout.sha256 &: $(VIEW_FINAL).def flow/views_spef.tcl
+	mkdir -p $(VIEWS_WORK) $(VIEWS_DIR)/timing
+	env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DEF=$(VIEW_FINAL).def SPEF_OUT=$(VIEWS_DIR)/rfc_top.spef.tmp \
+	  $(VIEW_EXTRACT_TOOL) flow/views_spef.tcl > $(VIEWS_WORK)/views_spef.log 2>&1 \
+	  || (tail -30 $(VIEWS_WORK)/views_spef.log; exit 1)
+	mv $(VIEWS_DIR)/rfc_top.spef.tmp $(VIEWS_DIR)/rfc_top.spef
+	sha256sum $(VIEW_FINAL).def > $(VIEWS_DIR)/timing/layout.sha256
 
 # SDC BY MODE
 # The mode's constraints are evaluated on the final layout, with both corners loaded, to
@@ -41,13 +65,13 @@ $(VIEWS_DIR)/sdc/rfc_%.sdc $(VIEWS_DIR)/timing/rfc_%.sdc: constraints/rfc_%.sdc 
 # Each corner's Liberty is written in a session of its own, since with both corners loaded
 # the fast view takes the slow clock-to-output.
 VIEW_MODEL = $(call VIEW_RUN,flow/views.tcl,views_$(1),CORNERS=$(1) VIEW_NAME=rfc_top_$(2) \
-  VIEW_SDC=$(abspath $(VIEWS_DIR)/timing/rfc_func.sdc) $(3))
+  VIEW_SDC=$(abspath $(VIEWS_DIR)/timing/rfc_func.sdc) $(call VIEW_TIMER_ENV,$(VIEW_TIMER)) $(3))
 
 $(VIEWS_DIR)/rfc_top_ss.lib $(VIEWS_DIR)/rfc_top.lef &: $(VIEWS_DIR)/timing/rfc_func.sdc $(VIEW_LAYOUT) \
-    flow/views.tcl flow/views_lef.tcl
+    flow/views.tcl flow/views_lef.tcl $(VIEW_TIMER)
 	$(call VIEW_MODEL,slow,ss,VIEW_LEF=$(abspath $(VIEWS_DIR)/rfc_top.lef))
 
-$(VIEWS_DIR)/rfc_top_ff.lib: $(VIEWS_DIR)/timing/rfc_func.sdc $(VIEW_LAYOUT) flow/views.tcl
+$(VIEWS_DIR)/rfc_top_ff.lib: $(VIEWS_DIR)/timing/rfc_func.sdc $(VIEW_LAYOUT) flow/views.tcl $(VIEW_TIMER)
 	$(call VIEW_MODEL,fast,ff)
 
 # Every port arc of both corners against the budgets of the functional constraints.
@@ -65,15 +89,27 @@ $(VIEWS_DIR)/rfc_top_scan.txt: $(VIEWS_DIR)/rfc_top.v $(VIEWS_DIR)/sdc/rfc_func.
 
 # READ-BACK
 # The views are read as an integrator reads them: the LEF among the kit's LEFs with both
-# Liberty views, then the netlist linked against the kit at SS with its parasitics and each
-# mode's SDC. The check reads build/views as it stands and never builds it, so a missing
-# view fails. VIEWS_CHECK_LEF, VIEWS_CHECK_NETLIST and VIEWS_CHECK_SDC_DIR may name other
-# inputs, and VIEWS_CHECK_TOOL another OpenROAD build.
-VIEWS_CHECK_DIR     := build/views-check
+# Liberty views, then the netlist linked against the kit with its parasitics and each
+# mode's SDC, at SS and at FF in sessions of their own. The check reads VIEWS_DIR as it
+# stands and never builds it, so a missing view fails. VIEWS_CHECK_LEF, VIEWS_CHECK_NETLIST,
+# VIEWS_CHECK_SPEF and VIEWS_CHECK_SDC_DIR may name other inputs, VIEWS_CHECK_TOOL another
+# OpenROAD build and VIEWS_CHECK_TIMER other timer settings (empty for none).
+VIEWS_CHECK_DIR     ?= build/views-check
 VIEWS_CHECK_TOOL    ?= $(PNR)
+VIEWS_CHECK_TIMER   ?= $(VIEW_TIMER)
 VIEWS_CHECK_LEF     ?= $(VIEWS_DIR)/rfc_top.lef
 VIEWS_CHECK_NETLIST ?= $(VIEWS_DIR)/rfc_top.v
+VIEWS_CHECK_SPEF    ?= $(VIEWS_DIR)/rfc_top.spef
 VIEWS_CHECK_SDC_DIR ?= $(VIEWS_DIR)/sdc
+
+# Worst setup and hold slack of each mode and corner are compared with the sign-off report
+# of the same layout. The read-back has the sign-off's extraction, libraries and
+# constraints, so it differs only where the sign-off names each corner's own reference
+# register for the port delays, and the views one for both corners (0.4 ps at FF on
+# release 1.0). The bound of 2 ps leaves room for that and for rounding.
+VIEWS_CHECK_REPORT  ?= build/signoff/rfc/report.json
+VIEWS_CHECK_BOUND   ?= 2
+
 VIEW_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(VIEWS_CHECK_DIR) LOAD_DESIGN=scripts/load_design.tcl $(1) \
   $(VIEWS_CHECK_TOOL) flow/views_check.tcl > $(VIEWS_CHECK_DIR)/$(2).log 2>&1
 
@@ -85,8 +121,16 @@ views-check:
 	  VIEW_LIBS="$(VIEWS_DIR)/rfc_top_ss.lib $(VIEWS_DIR)/rfc_top_ff.lib",abstract) || status=1; \
 	grep -hE "^(FAULT|Error|rfc_top:|abstract:)" $(VIEWS_CHECK_DIR)/abstract.log; \
 	for mode in func shift; do \
-	  $(call VIEW_CHECK,STEP=netlist VIEW_NETLIST=$(VIEWS_CHECK_NETLIST) VIEW_SPEF=$(VIEWS_DIR)/rfc_top.spef \
-	    VIEW_SDC=$(VIEWS_CHECK_SDC_DIR)/rfc_$$mode.sdc,$$mode) || status=1; \
-	  grep -hE "^(FAULT|Error|tns|wns|worst slack|rfc_$$mode.sdc:|netlist:)" $(VIEWS_CHECK_DIR)/$$mode.log; \
+	  for corner in SS FF; do \
+	    $(call VIEW_CHECK,STEP=netlist MODE=$$mode CORNER=$$corner VIEW_NETLIST=$(VIEWS_CHECK_NETLIST) \
+	      VIEW_SPEF=$(VIEWS_CHECK_SPEF) VIEW_SDC=$(VIEWS_CHECK_SDC_DIR)/rfc_$$mode.sdc \
+	      $(call VIEW_TIMER_ENV,$(VIEWS_CHECK_TIMER)),$${mode}_$$corner) || status=1; \
+	    grep -hE "^(FAULT|Error|rfc_$$mode.sdc|netlist:)" $(VIEWS_CHECK_DIR)/$${mode}_$$corner.log; \
+	  done; \
 	done; \
+	python3 scripts/views_slack.py --report $(VIEWS_CHECK_REPORT) --bound $(VIEWS_CHECK_BOUND) \
+	  --layout $(VIEWS_DIR)/timing/layout.sha256 \
+	  $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS_CHECK_DIR)/$(mode)_$(corner).log)) \
+	  > $(VIEWS_CHECK_DIR)/slack.txt 2>&1 || status=1; \
+	cat $(VIEWS_CHECK_DIR)/slack.txt; \
 	exit $$status

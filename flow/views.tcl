@@ -1,7 +1,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
+
+# Timer settings that make this tool time as the sign-off does
+if {[info exists ::env(VIEW_TIMER)] && $::env(VIEW_TIMER) ne ""} {
+  source $::env(VIEW_TIMER)
+}
 
 # The model constraints stand alone, so any message while reading them is a fault.
 utl::redirectStringBegin

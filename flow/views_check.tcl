@@ -116,15 +116,22 @@ switch -- $::env(STEP) {
 
   netlist {
     # NETLIST
-    # Linked against the kit's Liberty at SS and timed with its parasitics and the
-    # handed-over SDC of one mode.
+    # Linked against the kit's Liberty of one corner and timed with its parasitics and
+    # the handed-over SDC of one mode.
+    set mode $::env(MODE)
+    set corner $::env(CORNER)
     set ::env(DESIGN) $::env(VIEW_NETLIST)
-    set ::env(LIB_CORNER) SS
+    set ::env(LIB_CORNER) $corner
     foreach line [messages_of [list source $::env(LOAD_DESIGN)]] {
       fault "netlist: $line"
     }
     if {[llength $faults]} {
       finish "netlist"
+    }
+    if {[info exists ::env(VIEW_TIMER)] && $::env(VIEW_TIMER) ne ""} {
+      foreach line [messages_of [list source $::env(VIEW_TIMER)]] {
+        fault "timer settings: $line"
+      }
     }
     foreach inst [[ord::get_db_block] getInsts] {
       if {[get_lib_cells -quiet */[[$inst getMaster] getName]] eq ""} {
@@ -169,10 +176,12 @@ switch -- $::env(STEP) {
     report_checks -path_delay max -digits 1
     report_checks -path_delay min -digits 1
     report_tns -digits 1
-    report_wns -digits 1
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    finish "[file tail $sdc]"
+
+    # One line for the comparison with the sign-off, in ps.
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "slack: %s %s setup %.2f hold %.2f" $mode $corner $setup $hold]
+    finish "[file tail $sdc] at $corner"
   }
 
   default {

@@ -49,4 +49,4 @@ judge slack, so it passed.
 
 A chip team that times the block flat from ``rfc_top.v``, ``rfc_top.spef`` and
 ``sdc/rfc_func.sdc`` in such a session will see this path about 2.5 ps short at SS,
-although the block signs off. This stays open.
+although the block signs off. This stays open. Run views_02 gives the cause and the fix.
