@@ -10,10 +10,10 @@ RESULTS      := $(WORK_HOME)/results/asap7/rfc/base
 EQ_STAGE     ?= 3_3_place_gp
 EQ_NETLIST   := $(RESULTS)/$(EQ_STAGE).v
 
+include eco/gain.mk
 include tools/tools.mk
 include tests/unit.mk
 include scripts/checks.mk
-include eco/gain.mk
 
 # LAYOUT
 FLOW_HOOKS := flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
@@ -101,7 +101,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # own. The plan compares the layout's netlist with a synthesis of the patched RTL and
 # names the cells to add and remove. The stage then edits, places and routes only those.
 GAIN_RESULTS       := $(WORK_HOME)/results/asap7/rfc/gain
-GAIN_SYNTH_NETLIST ?= build/gain/synth/rfc_top.v
+GAIN_SYNTH_NETLIST ?= $(GAIN_SYNTH_DIR)/rfc_top.v
 GAIN_LIBRARIES     := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*
 
 $(GAIN_RESULTS)/eco_plan.tcl: $(ECO_RESULTS)/6_final.v $(GAIN_SYNTH_NETLIST) $(SYNTH_NETLIST) \
@@ -159,16 +159,35 @@ picture: $(RESULTS)/6_final.def
 include flow/views.mk
 
 # SIGN-OFF
-# The layout is built to GDS first, then the whole sign-off runs on it after its ECO stage,
-# followed by the project's own checks on the same layout. A failing sign-off still runs
-# them, and the target fails if either does.
+# Release 1.0's layout is built to GDS with its ECO stage, then the unity-gain ECO on it.
+# Both sign-off configurations run side by side, each with half the jobs, followed by the
+# project's own checks on the unity-gain layout, run in the patched copy so that they read
+# its RTL and cases. A failing sign-off still runs them, and the target fails if any fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-.PHONY: signoff
+SIGNOFF_JOBS ?= 7
+GAIN_CHECKS  := $(abspath build/checks_gain)
+
+.PHONY: signoff gain-layout gain-own-checks
+gain-layout: gain-source
+	$(MAKE) $(GAIN_RESULTS)/6_final.gds
+
+gain-own-checks:
+	@grep -q '^own-checks:' $(GAIN_SRC)/scripts/checks.mk 2>/dev/null || \
+	  { echo "FAIL no own-checks target in $(GAIN_SRC)/scripts/checks.mk"; exit 1; }
+	$(MAKE) -C $(GAIN_SRC) own-checks RESULTS=$(GAIN_RESULTS) ECO_RESULTS=$(GAIN_RESULTS) \
+	  SYNTH_STAGES=$(abspath $(GAIN_SYNTH_DIR)/stages) CHECKS_DIR=$(GAIN_CHECKS) NUM_CORES=$(NUM_CORES)
+
 signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
+	$(MAKE) gain-layout
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/rfc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rfc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/rfc.log 2>&1 & release=$$!; \
+	signoff run signoff/rfc_gain.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/rfc_gain.log 2>&1 & gain=$$!; \
+	wait $$release || status=1; \
+	wait $$gain || status=1; \
+	cat build/signoff/rfc.log build/signoff/rfc_gain.log; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
-	  $(MAKE) own-checks RESULTS=$(ECO_RESULTS) || status=1; \
+	  $(MAKE) gain-own-checks || status=1; \
 	else \
 	  echo "FAIL no own-checks target in scripts/checks.mk"; \
 	  status=1; \
@@ -197,8 +216,9 @@ clean-layout:
 	rm -rf $(WORK_HOME)
 
 # CONTINUOUS INTEGRATION
-# The model, the unit benches, the sign-off's function checks, then the layout through global
-# placement with its constraint, equivalence, early sign-off and floorplan checks.
+# The model, the unit benches, the sign-off's function checks, the unity-gain copy with its
+# cases, tests and function checks, then the layout through global placement with its
+# constraint, equivalence, early sign-off and floorplan checks.
 .PHONY: ci model-tests
 
 model-tests:
@@ -206,6 +226,11 @@ model-tests:
 
 ci: model-tests unit
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(NUM_CORES)
+	$(MAKE) gain-source
+	$(MAKE) gain-cases
+	$(MAKE) gain-tests
+	$(MAKE) gain-tests-release
+	$(MAKE) gain-signoff GAIN_SIGNOFF_OUT=build/signoff/ci_gain GAIN_SIGNOFF_ONLY=lock,design,bench
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early

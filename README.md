@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the unit testbenches, the sign-off's function checks (`signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. It took 18 minutes on 8 cores from a clean clone of the release commit.
+It runs the reference model's tests, the unit testbenches, the sign-off's function checks (`signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants`), the unity-gain ECO (`eco/`: the patched copy of the repository, its regenerated cases, the unity-gain model test and bench case, which must pass on the copy and fail on release 1.0, and the function checks of `signoff/rfc_gain.toml`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. It took 18 minutes on 8 cores from a clean clone of the release commit.
 
 | target | what it builds |
 |---|---|
@@ -87,5 +87,6 @@ The flow needs the machine's `signoff` command, which is the project's sign-off,
 | `flow/` | the flow settings and the floorplan, power grid, scan, clock tree and ECO scripts |
 | `scripts/` | the project's own checks: scan shift, four-state reset, SLVT share, clock gating, power ratios and breakdown, clock report, floorplan, view scripts |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
+| `eco/` | the unity-gain coefficient patch and the make include that builds, tests and signs off the patched copy |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
