@@ -19,3 +19,4 @@ closure_01,2026-12-24,6_final,13.8,0.0,13.0,0,0,21803,fixed outline; kit-cell re
 closure_02,2026-12-24,6_final,20.6,0.0,14.0,0,0,21728,closure_01 and the input buffer's upper half gated by the session mask; 2882 hold buffers; rebuilt twice with equal DEF and netlist
 signoff_03,2026-12-24,6_final,26.8,0.0,14.0,0,0,21729,full sign-off of closure_02 at SS/TT/FF with --record; PASS 29 checks; ECO stage changed nothing; own checks pass
 release_1.0,2026-12-24,6_final,26.8,0.0,14.0,0,0,21729,clean checkout of d9430eb; make signoff with --release; SIGNOFF PASS 30 checks with record compared; own checks pass; DEF equal to signoff_03
+eco_gain_01,2026-12-24,6_final,26.8,0.0,14.0,0,0,21729,unity-gain ECO on release 1.0: 23 cells added and 12 removed; 72 nets rerouted; both sign-off configurations PASS; own checks pass
