@@ -20,6 +20,10 @@ What the release closes:
 
 What stays open is listed under Open items below.
 
+## Unity-gain ECO
+
+The interpolator's coefficient rows 1, 2, 14 and 15 now sum to 64, so every drift phase adds a fragment with the same gain. The change is the patch `eco/unity_gain.patch`, which `make gain-source` applies to a copy of the repository under `build/gain/src`; `rtl/`, `model/`, `tests/cases/`, `constraints/` and `flow/` stay as in release 1.0, and `make final` still rebuilds release 1.0's layout. The scripted ECO stage (`flow/eco_plan.py`, `flow/eco_gain.tcl`) adds 23 cells and removes 12 in release 1.0's routed layout, with no other cell moved and the clock tree, pins and outline kept. `make signoff` builds both layouts and runs `signoff/rfc.toml` and `signoff/rfc_gain.toml` side by side, then the own checks on the ECO layout. In run eco_gain_01 both gave SIGNOFF PASS (29 and 30 checks), with setup +26.8 ps at SS and hold +14.0 ps at FF on both layouts. The hand-off views are now built from the ECO layout and read back within 0.8 ps of the sign-off at SS and FF in both modes (run views_02). A clean-checkout release run of both configurations has not been made yet, so release 1.0 stays the signed-off release. CI runs the copy's lock, design and bench checks and leaves its coverage and mutants to `make signoff`.
+
 ## Targets and results
 
 Every figure below names the run that produced it. The design is flat, so the sign-off's own timing is its flat timing. The RTL was frozen at commit cf7d881; the changes since then are the reset bypass, the input buffer gating and the lane-count check, each with its reason in `runs/`.
@@ -47,7 +51,6 @@ Every figure below names the run that produced it. The design is flat, so the si
 
 - The two-lane power ratio is 59.0% against 60%, one point of margin where three were aimed at. The masked antennas draw about 0.2 mW; the rest is the clock tree above the gates, the two active lanes and the shared units (`runs/power_01.rst`).
 - Hold buffers vary by several hundred from one layout to the next (2,104 and 2,882 in runs closure_01 and closure_02).
-- Timed flat from the handed-over netlist, SPEF and SDC with only SS loaded, one lane path reads -2.5 ps of setup slack, against +20.6 ps in the flow's own session with the same SPEF and +26.8 ps at sign-off; the cause is not found (`runs/views_01.rst`).
 - Static IR is fed over all the block's M9 straps; the chip's bump pitch is not modelled.
 - Five mutant survivors are reachable by no port-level test, with the reasons in `tb/README.rst`.
 
