@@ -256,3 +256,8 @@ The whole sign-off gave SIGNOFF PASS on the final layout (run signoff_03), with 
 - the two-lane power ratio is 59.0% against 60%;
 - hold at FF is +14.0 ps, and setup at SS is +26.8 ps;
 - static IR drop (0.52%) is fed over all the block's M9 straps, so the chip grid's own drop comes on top.
+
+Unity-gain coefficients
+-----------------------
+
+The unity-gain layout (variant ``gain``, run eco_gain_01) differs from release 1.0 only in the interpolator's coefficient rows 1, 2, 14 and 15, which now sum to 64. At the ports this changes nothing but the gain: a fragment whose drift phase falls on one of those rows is now added with the same gain as on any other phase, where release 1.0 added it about 1.6% lower or higher. Ports, pins, outline, clock tree, timing and the register map are unchanged, and the views in ``build/views`` are built from this layout. Their read-back gives the sign-off's setup and hold within 0.8 ps at SS and FF in both modes (worst setup +26.8 ps at SS, hold +14.0 ps at FF).
