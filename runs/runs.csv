@@ -20,3 +20,4 @@ closure_02,2026-12-24,6_final,20.6,0.0,14.0,0,0,21728,closure_01 and the input b
 signoff_03,2026-12-24,6_final,26.8,0.0,14.0,0,0,21729,full sign-off of closure_02 at SS/TT/FF with --record; PASS 29 checks; ECO stage changed nothing; own checks pass
 release_1.0,2026-12-24,6_final,26.8,0.0,14.0,0,0,21729,clean checkout of d9430eb; make signoff with --release; SIGNOFF PASS 30 checks with record compared; own checks pass; DEF equal to signoff_03
 eco_gain_01,2026-12-24,6_final,26.8,0.0,14.0,0,0,21729,unity-gain ECO on release 1.0: 23 cells added and 12 removed; 72 nets rerouted; both sign-off configurations PASS; own checks pass
+release_1.1,2026-12-24,6_final,26.8,0.0,14.0,0,0,21729,clean checkout of f111d26; make signoff with --release; SIGNOFF PASS rfc 30 and rfc_gain 31 with records compared; own checks pass on the ECO layout; both DEFs equal the recorded runs

@@ -22,7 +22,7 @@ What stays open is listed under Open items below.
 
 ## Unity-gain ECO
 
-The interpolator's coefficient rows 1, 2, 14 and 15 now sum to 64, so every drift phase adds a fragment with the same gain. The change is the patch `eco/unity_gain.patch`, which `make gain-source` applies to a copy of the repository under `build/gain/src`; `rtl/`, `model/`, `tests/cases/`, `constraints/` and `flow/` stay as in release 1.0, and `make final` still rebuilds release 1.0's layout. The scripted ECO stage (`flow/eco_plan.py`, `flow/eco_gain.tcl`) adds 23 cells and removes 12 in release 1.0's routed layout, with no other cell moved and the clock tree, pins and outline kept. `make signoff` builds both layouts and runs `signoff/rfc.toml` and `signoff/rfc_gain.toml` side by side, then the own checks on the ECO layout. In run eco_gain_01 both gave SIGNOFF PASS (29 and 30 checks), with setup +26.8 ps at SS and hold +14.0 ps at FF on both layouts. The hand-off views are now built from the ECO layout and read back within 0.8 ps of the sign-off at SS and FF in both modes (run views_02). A clean-checkout release run of both configurations has not been made yet, so release 1.0 stays the signed-off release. CI runs the copy's lock, design and bench checks and leaves its coverage and mutants to `make signoff`.
+The interpolator's coefficient rows 1, 2, 14 and 15 now sum to 64, so every drift phase adds a fragment with the same gain. The change is the patch `eco/unity_gain.patch`, which `make gain-source` applies to a copy of the repository under `build/gain/src`; `rtl/`, `model/`, `tests/cases/`, `constraints/` and `flow/` stay as in release 1.0, and `make final` still rebuilds release 1.0's layout. The scripted ECO stage (`flow/eco_plan.py`, `flow/eco_gain.tcl`) adds 23 cells and removes 12 in release 1.0's routed layout, with no other cell moved and the clock tree, pins and outline kept. `make signoff` builds both layouts and runs `signoff/rfc.toml` and `signoff/rfc_gain.toml` side by side, then the own checks on the ECO layout. In run eco_gain_01 both gave SIGNOFF PASS (29 and 30 checks), with setup +26.8 ps at SS and hold +14.0 ps at FF on both layouts. The hand-off views are now built from the ECO layout and read back within 0.8 ps of the sign-off at SS and FF in both modes (run views_02). **Release 1.1 is commit f111d26.** From a clean checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for both configurations with their records compared (30 and 31 checks), and every own check passed on the ECO layout; both final DEF files equal those of the recorded runs (run release_1.1). Release 1.0 stays buildable with `make final` or from a checkout of d9430eb. CI runs the copy's lock, design and bench checks and leaves its coverage and mutants to `make signoff`.
 
 ## Targets and results
 
