@@ -70,7 +70,7 @@
       "+test=idle",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=edges",
+      "+test=edges +extra_case=unity_gain",
       "+test=sessions",
       "+test=regs",
       "+test=reset_core",

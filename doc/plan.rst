@@ -67,7 +67,7 @@ Applied phase and delay
   Fragment 0 uses theta = P and D = Dp. A later fragment uses theta = angle of C(0) and D = 256 d0 + delta when M(0) > EST_THRESHOLD, and theta = P and D = Dp otherwise. The comparison is strict, so a window that lies wholly outside the fragment (C(0) = 0, whose CORDIC angle is meaningless) never applies an estimate at the reset threshold of zero. The residual phase angle - P and delta are kept for debug. delta takes 10 bits, since +256 and -256 do not fit in 9. D is held in 17 bits.
 
 Interpolator
-  m = D >>> 8 and p = ((D & 255) + 8) >> 4; if p = 16 then m = m + 1 and p = 0. m is held in 9 bits. y[n] = sum over j = -1..2 of h_p[j] x[n+m+j], with x[t] = 0 for t outside 0 to 511, for I and Q separately. h_p is the cubic convolution kernel (Catmull-Rom) at fraction p/16, scaled by 64 and rounded half away from zero:
+  m = D >>> 8 and p = ((D & 255) + 8) >> 4; if p = 16 then m = m + 1 and p = 0. m is held in 9 bits. y[n] = sum over j = -1..2 of h_p[j] x[n+m+j], with x[t] = 0 for t outside 0 to 511, for I and Q separately. h_p is the cubic convolution kernel (Catmull-Rom) at fraction p/16, scaled by 64 and rounded half away from zero. Every row must sum to exactly 64, so that the interpolator has unity gain at every phase. Where rounding leaves a row at 63 or 65, the row is instead the set of integers nearest the exact weights (least squared error) that sums to 64. Row 16-p is then row p reversed:
 
   .. list-table::
      :header-rows: 1
@@ -85,13 +85,13 @@ Interpolator
      * - 1
        - -2
        - 63
-       - 2
+       - 3
        - 0
      * - 2
        - -3
        - 62
        - 6
-       - 0
+       - -1
      * - 3
        - -4
        - 59
@@ -148,17 +148,43 @@ Interpolator
        - 59
        - -4
      * - 14
-       - 0
+       - -1
        - 6
        - 62
        - -3
      * - 15
        - 0
-       - 2
+       - 3
        - 63
        - -2
 
-  Rows 1, 2, 14 and 15 sum to 63 or 65 instead of 64, a gain error of about 1.6% at those four phases, which we accept.
+  Rounding alone gives the four rows below, which sum to 63 or 65 and would add a fragment on those phases with about 1.6% less or more gain. The exact weights are scaled by 64.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - p
+       - rounded (sum)
+       - used
+       - exact
+     * - 1
+       - -2, 63, 2, 0 (63)
+       - -2, 63, 3, 0
+       - -1.758, 63.398, 2.477, -0.117
+     * - 2
+       - -3, 62, 6, 0 (65)
+       - -3, 62, 6, -1
+       - -3.062, 61.688, 5.812, -0.438
+     * - 14
+       - 0, 6, 62, -3 (65)
+       - -1, 6, 62, -3
+       - -0.438, 5.812, 61.688, -3.062
+     * - 15
+       - 0, 2, 63, -2 (63)
+       - 0, 3, 63, -2
+       - -0.117, 2.477, 63.398, -1.758
+
+  The largest weight error over the sixteen rows is 0.5625/64 (h[2] of row 2 and h[-1] of row 14), against 0.5/64 with rounding alone. Rows 4 and 12 keep their rounded sets. Every weight in them lies exactly halfway between two integers, so several sets that sum to 64 are equally near, and the rounded set is one of them (run gain_01).
 
 Round
   r = sat_16(round(y / 64)), rounding to nearest with ties away from zero: (y + 32) >>> 6 for y >= 0, and -((-y + 32) >>> 6) for y < 0.

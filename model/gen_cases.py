@@ -379,6 +379,23 @@ def case_order(rng):
     return writes, fragments, block
 
 
+def case_unity_gain(rng):
+    # Fragment 0 of every session is applied at its header's drift 16 p, so session p reads row p.
+    levels = rng.integers(-12000, 12001, (rm.ANTENNAS, 2))
+    taps = np.broadcast_to(levels, (rm.TAPS, rm.ANTENNAS, 2)).astype(np.int64)
+    fragments = [(rm.Fragment(0, 0, 16 * p, taps), p > 0) for p in range(16)]
+    writes = config(1, noise=(0, 3), factor=0x00F)
+    block = run(writes, fragments)
+    assert [info["p"] for info in block.debug] == list(range(16))
+
+    # taps 1 to 509 read no tap outside the fragment, so each must come out at the phase-0 level
+    interior = [output["cir"][1:510] for output in block.outputs]
+    assert len(interior) == 16
+    assert all(np.array_equal(cir, interior[0]) for cir in interior), "gain differs between phases"
+    assert np.array_equal(np.unique(interior[0], axis=0), interior[0][:1])
+    return writes, fragments, block
+
+
 CASES = {
     "workload": (case_workload, 101),
     "two_lane": (case_two_lane, 101),
@@ -397,6 +414,7 @@ CASES = {
     "fp_edges_at_end": (case_fp_edges_at_end, 116),
     "threshold": (case_threshold, 114),
     "order": (case_order, 115),
+    "unity_gain": (case_unity_gain, 117),
 }
 
 

@@ -1,3 +1,4 @@
+import itertools
 import math
 
 import numpy as np
@@ -34,10 +35,27 @@ def test_atan_table():
     assert rm.ATAN == expected
 
 
-def test_coefficients_are_rounded_catmull_rom():
+def test_coefficients_are_catmull_rom_summing_to_64():
     for p in range(16):
-        expected = tuple(round_away(64 * h) for h in catmull_rom(p / 16))
-        assert rm.interp_coefficients(p) == expected, p
+        exact = [64 * h for h in catmull_rom(p / 16)]
+        rounded = tuple(round_away(v) for v in exact)
+        row = rm.interp_coefficients(p)
+        assert sum(row) == 64, p
+        if sum(rounded) == 64:
+            assert row == rounded, p
+            continue
+
+        # rows that rounding leaves off 64 take the nearest set that sums to 64
+        error = sum((h - v) ** 2 for h, v in zip(row, exact))
+        for change in itertools.product((-1, 0, 1), repeat=4):
+            other = [h + d for h, d in zip(rounded, change)]
+            if sum(other) == 64:
+                assert error <= sum((h - v) ** 2 for h, v in zip(other, exact)), (p, other)
+
+
+def test_coefficients_mirror():
+    for p in range(1, 16):
+        assert rm.interp_coefficients(p) == rm.interp_coefficients(16 - p)[::-1], p
 
 
 def test_coefficient_word():
