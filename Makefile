@@ -10,7 +10,6 @@ RESULTS      := $(WORK_HOME)/results/asap7/rfc/base
 EQ_STAGE     ?= 3_3_place_gp
 EQ_NETLIST   := $(RESULTS)/$(EQ_STAGE).v
 
-include eco/gain.mk
 include tools/tools.mk
 include tests/unit.mk
 include scripts/checks.mk
@@ -97,32 +96,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # FUNCTIONAL ECO
-# The unity-gain coefficients go into release 1.0's routed layout as a variant of their
-# own. The plan compares the layout's netlist with a synthesis of the patched RTL and
-# names the cells to add and remove. The stage then edits, places and routes only those.
-GAIN_RESULTS       := $(WORK_HOME)/results/asap7/rfc/gain
-GAIN_SYNTH_NETLIST ?= $(GAIN_SYNTH_DIR)/rfc_top.v
-GAIN_LIBRARIES     := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*
-
-$(GAIN_RESULTS)/eco_plan.tcl: $(ECO_RESULTS)/6_final.v $(GAIN_SYNTH_NETLIST) $(SYNTH_NETLIST) \
-    flow/eco_plan.py flow/eco_netlist.py
-	mkdir -p $(GAIN_RESULTS)
-	python3 flow/eco_plan.py --layout $(ECO_RESULTS)/6_final.v --synthesis $(GAIN_SYNTH_NETLIST) \
-	  --old-synthesis $(SYNTH_NETLIST) --registers 'u_seq.lane_coef*' --libraries '$(GAIN_LIBRARIES)' --prefix eco_gain_ --plan $@.tmp
-	mv $@.tmp $@
-
-$(GAIN_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(GAIN_RESULTS)/eco_plan.tcl flow/eco_gain.tcl
-	cp $(ECO_RESULTS)/6_final.sdc $(GAIN_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=gain run RUN_SCRIPT=$(abspath flow/eco_gain.tcl) RUN_LOG_NAME_STEM=eco_gain \
-	  ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(ECO_RESULTS)/6_final.sdc ECO_PLAN=$(GAIN_RESULTS)/eco_plan.tcl
-
-$(GAIN_RESULTS)/6_final.gds: $(GAIN_RESULTS)/6_1_fill.odb
-	cp $(GAIN_RESULTS)/6_1_fill.sdc $(GAIN_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=gain do-6_report do-gds
-
-.PHONY: gain-eco
-gain-eco: $(GAIN_RESULTS)/6_final.gds
-	$(call REPORT,6_final,6_final.sdc,FLOW_VARIANT=gain SPEF=$(GAIN_RESULTS)/6_final.spef)
+# flow/eco_plan.py and flow/eco_patch.tcl change the logic of named registers in a routed
+# layout: the plan compares the layout netlist with a synthesis of the new RTL, and the
+# stage adds and removes only the cells that it names, with every other cell locked.
+# Release 1.1 was built so from release 1.0 (commit f111d26, make signoff).
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -159,35 +136,19 @@ picture: $(RESULTS)/6_final.def
 include flow/views.mk
 
 # SIGN-OFF
-# Release 1.0's layout is built to GDS with its ECO stage, then the unity-gain ECO on it.
-# Both sign-off configurations run side by side, each with half the jobs, followed by the
-# project's own checks on the unity-gain layout, run in the patched copy so that they read
-# its RTL and cases. A failing sign-off still runs them, and the target fails if any fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_JOBS ?= 7
-GAIN_CHECKS  := $(abspath build/checks_gain)
+# The layout is built to GDS with its ECO stage, then signed off, followed by the project's
+# own checks on the same layout. A failing sign-off still runs them, and the target fails
+# if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 14
 
-.PHONY: signoff gain-layout gain-own-checks
-gain-layout: gain-source
-	$(MAKE) $(GAIN_RESULTS)/6_final.gds
-
-gain-own-checks:
-	@grep -q '^own-checks:' $(GAIN_SRC)/scripts/checks.mk 2>/dev/null || \
-	  { echo "FAIL no own-checks target in $(GAIN_SRC)/scripts/checks.mk"; exit 1; }
-	$(MAKE) -C $(GAIN_SRC) own-checks RESULTS=$(GAIN_RESULTS) ECO_RESULTS=$(GAIN_RESULTS) \
-	  SYNTH_STAGES=$(abspath $(GAIN_SYNTH_DIR)/stages) CHECKS_DIR=$(GAIN_CHECKS) NUM_CORES=$(NUM_CORES)
-
+.PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
-	$(MAKE) gain-layout
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/rfc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/rfc.log 2>&1 & release=$$!; \
-	signoff run signoff/rfc_gain.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/rfc_gain.log 2>&1 & gain=$$!; \
-	wait $$release || status=1; \
-	wait $$gain || status=1; \
-	cat build/signoff/rfc.log build/signoff/rfc_gain.log; \
+	signoff run signoff/rfc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/rfc.log 2>&1 || status=1; \
+	cat build/signoff/rfc.log; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
-	  $(MAKE) gain-own-checks || status=1; \
+	  $(MAKE) own-checks || status=1; \
 	else \
 	  echo "FAIL no own-checks target in scripts/checks.mk"; \
 	  status=1; \
@@ -216,21 +177,15 @@ clean-layout:
 	rm -rf $(WORK_HOME)
 
 # CONTINUOUS INTEGRATION
-# The model, the unit benches, the sign-off's function checks, the unity-gain copy with its
-# cases, tests and function checks, then the layout through global placement with its
-# constraint, equivalence, early sign-off and floorplan checks.
+# The model, the unit benches, the sign-off's function checks, then the layout through global
+# placement with its constraint, equivalence, early sign-off and floorplan checks.
 .PHONY: ci model-tests
 
 model-tests:
-	python3 -m pytest -q tests/model
+	RFC_MODEL=model/rfc_model.py python3 -m pytest -q -p no:cacheprovider tests/model tests/gain
 
 ci: model-tests unit
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(NUM_CORES)
-	$(MAKE) gain-source
-	$(MAKE) gain-cases
-	$(MAKE) gain-tests
-	$(MAKE) gain-tests-release
-	$(MAKE) gain-signoff GAIN_SIGNOFF_OUT=build/signoff/ci_gain GAIN_SIGNOFF_ONLY=lock,design,bench
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early

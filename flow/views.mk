@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
-# The views come from the unity-gain ECO layout. VIEW_RESULTS and VIEW_VARIANT may name
+# The views come from the layout after its ECO stage. VIEW_RESULTS and VIEW_VARIANT may name
 # another variant's results, or a copy of them, which is then read as it stands and never
 # built. VIEWS_DIR may name another folder for the views.
-VIEW_RESULTS ?= $(GAIN_RESULTS)
-VIEW_VARIANT ?= gain
+VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_VARIANT ?= eco
 VIEWS_DIR    ?= build/views
 VIEWS_WORK   := $(abspath $(VIEWS_DIR)/work)
 VIEW_FINAL    = $(VIEW_RESULTS)/6_final
@@ -107,7 +107,7 @@ VIEWS_CHECK_SDC_DIR ?= $(VIEWS_DIR)/sdc
 # constraints, so it differs only where the sign-off names each corner's own reference
 # register for the port delays, and the views one for both corners (0.4 ps at FF on
 # release 1.0). The bound of 2 ps leaves room for that and for rounding.
-VIEWS_CHECK_REPORT  ?= build/signoff/rfc_gain/report.json
+VIEWS_CHECK_REPORT  ?= build/signoff/rfc/report.json
 VIEWS_CHECK_BOUND   ?= 2
 
 VIEW_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(VIEWS_CHECK_DIR) LOAD_DESIGN=scripts/load_design.tcl $(1) \

@@ -21,25 +21,3 @@ rfc,setup_slack_ns,0.026791
 rfc,synth_cells,60590
 rfc,timed_endpoints,49634
 rfc,wire_length_um,427939
-rfc_gain,bench_fragment_cycles,642
-rfc_gain,bench_idle_end_ns,7038.1
-rfc_gain,bench_idle_start_ns,2323.1
-rfc_gain,bench_lanes,4
-rfc_gain,bench_report_cycles,373
-rfc_gain,bench_workload_end_ns,6141.3
-rfc_gain,bench_workload_start_ns,412.6
-rfc_gain,cell_area_um2,10494
-rfc_gain,core_area_um2,37548.1
-rfc_gain,die_area_um2,38463.4
-rfc_gain,excepted_endpoints,304
-rfc_gain,exceptions,10
-rfc_gain,fragment_cycles_at_four_lanes,642
-rfc_gain,hold_slack_ns,0.014002
-rfc_gain,max_delays_ns,0.943
-rfc_gain,period_ns,0.943
-rfc_gain,power_mw,54.5543
-rfc_gain,report_cycles_at_four_lanes,559
-rfc_gain,setup_slack_ns,0.026795
-rfc_gain,synth_cells,60643
-rfc_gain,timed_endpoints,49634
-rfc_gain,wire_length_um,428144

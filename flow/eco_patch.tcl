@@ -194,7 +194,7 @@ foreach net $changed_nets {
 }
 puts "ECO: [llength $new_cells] cells added, [llength $eco_removed] removed, [llength $changed_nets] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_gain_drc.rpt -verbose 0
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_patch_drc.rpt -verbose 0
 
 filler_placement $::env(FILL_CELLS)
 global_connect

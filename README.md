@@ -20,9 +20,11 @@ What the release closes:
 
 What stays open is listed under Open items below.
 
-## Unity-gain ECO
+## Releases 1.0 and 1.1
 
-The interpolator's coefficient rows 1, 2, 14 and 15 now sum to 64, so every drift phase adds a fragment with the same gain. The change is the patch `eco/unity_gain.patch`, which `make gain-source` applies to a copy of the repository under `build/gain/src`; `rtl/`, `model/`, `tests/cases/`, `constraints/` and `flow/` stay as in release 1.0, and `make final` still rebuilds release 1.0's layout. The scripted ECO stage (`flow/eco_plan.py`, `flow/eco_gain.tcl`) adds 23 cells and removes 12 in release 1.0's routed layout, with no other cell moved and the clock tree, pins and outline kept. `make signoff` builds both layouts and runs `signoff/rfc.toml` and `signoff/rfc_gain.toml` side by side, then the own checks on the ECO layout. In run eco_gain_01 both gave SIGNOFF PASS (29 and 30 checks), with setup +26.8 ps at SS and hold +14.0 ps at FF on both layouts. The hand-off views are now built from the ECO layout and read back within 0.8 ps of the sign-off at SS and FF in both modes (run views_02). **Release 1.1 is commit f111d26.** From a clean checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for both configurations with their records compared (30 and 31 checks), and every own check passed on the ECO layout; both final DEF files equal those of the recorded runs (run release_1.1). Release 1.0 stays buildable with `make final` or from a checkout of d9430eb. CI runs the copy's lock, design and bench checks and leaves its coverage and mutants to `make signoff`.
+The interpolator's coefficient rows 1, 2, 14 and 15 now sum to 64 in the design itself, so every drift phase adds a fragment with the same gain, and the `unity_gain` model test and bench case are ordinary tests. Release 1.1 put that table into release 1.0's routed layout by a functional ECO: 23 cells added and 12 removed, with no other cell moved and the clock tree, pins and outline kept (run eco_gain_01). The ECO scripts stay in `flow/` (`eco_plan.py`, `eco_netlist.py`, `eco_patch.tcl`) for the next change of that kind.
+
+**Releases 1.0 and 1.1 both build from commit f111d26.** From a clean checkout of it with `build/` linked to an empty folder, `make signoff SIGNOFF_ARGS=--release` builds release 1.0's layout (`make final`, whose DEF equals that of commit d9430eb), applies the unity-gain patch to a copy of the repository under `build/gain/src`, builds the ECO layout from release 1.0's, and signs off both, then runs the own checks on the ECO layout (run release_1.1). `make signoff` on this commit builds and signs off the current design instead.
 
 ## Targets and results
 
@@ -60,7 +62,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the unit testbenches, the sign-off's function checks (`signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants`), the unity-gain ECO (`eco/`: the patched copy of the repository, its regenerated cases, the unity-gain model test and bench case, which must pass on the copy and fail on release 1.0, and the function checks of `signoff/rfc_gain.toml`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. It took 18 minutes on 8 cores from a clean clone of the release commit.
+It runs the reference model's tests, the unit testbenches, the sign-off's function checks (`signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. It took 18 minutes on 8 cores from a clean clone of the release commit.
 
 | target | what it builds |
 |---|---|
@@ -90,6 +92,5 @@ The flow needs the machine's `signoff` command, which is the project's sign-off,
 | `flow/` | the flow settings and the floorplan, power grid, scan, clock tree and ECO scripts |
 | `scripts/` | the project's own checks: scan shift, four-state reset, SLVT share, clock gating, power ratios and breakdown, clock report, floorplan, view scripts |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
-| `eco/` | the unity-gain coefficient patch and the make include that builds, tests and signs off the patched copy |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
