@@ -33,25 +33,3 @@ FINAL_EQ_DIR = $(BUILD_DIR)/equivalence_final
 final-equivalence:
 	@test -f $(ECO_RESULTS)/6_final.v || { echo "FAIL no final netlist $(ECO_RESULTS)/6_final.v"; exit 1; }
 	NUM_CORES=$(NUM_CORES) tools/eqcheck.sh $(FINAL_EQ_DIR) $(ECO_RESULTS)/6_final.v $(SYNTH_STAGES) $(PLATFORM_DIR) $(RTL_FILES)
-
-# UNITY-GAIN BENCH
-# $(call GAIN_BENCH,RTL_LIST,CASE_DIR,PLUSARGS,LOG): one run of the top-level bench, four-state
-# from unknown, with its exit status kept.
-GAIN_CELLS = $(addprefix -v $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
-GAIN_BENCH = timeout 900 poppy sim --threads 4 --timescale 1ns/1ps --top rfc_tb \
-  -DRFC_CASE_DIR='"$(2)"' -f $(1) tb/rfc_tb.sv tb/models/fakeram_256x128.sv $(GAIN_CELLS) \
-  +period_ns=0.943 $(3) > $(4) 2>&1
-
-# UNITY-GAIN SYNTHESIS
-# The patched copy's RTL, read from its design.json once gain-source has laid it out.
-GAIN_SYNTH_DIR  = build/gain/synth
-GAIN_RTL_FILES := $(shell python3 -c "import json; print(*['$(GAIN_SRC)/' + f for f in json.load(open('$(GAIN_SRC)/design.json'))['files']])" 2>/dev/null)
-
-$(GAIN_SYNTH_DIR)/rfc_top.v: $(GAIN_RTL_FILES) $(SYNTH_SDC) constraints/rfc_common.sdc tools/synth.tcl
-	@test -n "$(GAIN_RTL_FILES)" || { echo "FAIL no patched copy in $(GAIN_SRC), run gain-source"; exit 1; }
-	mkdir -p $(GAIN_SYNTH_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	  $(SYNTH_TOOL) tools/synth.tcl $(GAIN_SYNTH_DIR) rfc_top $(SYNTH_SDC) $(GAIN_RTL_FILES) \
-	  > $(GAIN_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(GAIN_SYNTH_DIR)/synth.log; exit 1)
-	grep -E "FLOW-040|PROOF-001" $(GAIN_SYNTH_DIR)/synth.log
