@@ -63,3 +63,22 @@ clock-report:
 	  done; \
 	done; \
 	exit $$status
+
+# CLOCK STRUCTURE AND POWER OF A STAGE
+# The three activity runs on the netlist of a stage before routing, with wires estimated from
+# the placement, and the clock tree broken down by level, by what each branch serves, and
+# by unit below the gates.
+STRUCTURE_STAGE ?= 4_cts
+STRUCTURE_DIR   ?= $(CHECKS_DIR)/structure_$(STRUCTURE_STAGE)
+
+.PHONY: clock-structure
+clock-structure:
+	@test -f $(RESULTS)/$(STRUCTURE_STAGE).def || { echo "FAIL no $(RESULTS)/$(STRUCTURE_STAGE).def"; exit 1; }
+	mkdir -p $(CHECKS_DIR)
+	env IN=$(RESULTS)/$(STRUCTURE_STAGE).odb OUT=$(STRUCTURE_DIR).v $(PNR) flow/write_netlist.tcl > $(STRUCTURE_DIR).v.log 2>&1
+	tools/power_sim.sh $(STRUCTURE_DIR).v $(STRUCTURE_DIR)
+	env $(CHECK_ENV) DESIGN=$(RESULTS)/$(STRUCTURE_STAGE).def SDC=$(POWER_SDC) SPEF=$(STRUCTURE_SPEF) \
+	  LIB_CORNER=$(POWER_CORNER) OUT_DIR=$(STRUCTURE_DIR) SAIF_SCOPE=rfc_power_window/bench/dut \
+	  $(CHECK_TOOL) scripts/clock_structure.tcl > $(STRUCTURE_DIR)/structure.log 2>&1 || \
+	  { tail -5 $(STRUCTURE_DIR)/structure.log; exit 1; }
+	cat $(STRUCTURE_DIR)/clock_structure.txt
