@@ -148,3 +148,68 @@ The closure changes after RTL freeze were read the same way before their layout 
      - minor
      - The chain lengths are restated from the final netlist.
      - ``build/views/rfc_top_scan.txt`` from ``make views``
+
+Fourth review
+-------------
+
+The antenna clock gates, the clock tree with them and the power sections of the plan were read by one reader who had only the requirements and those sections, and who worked five cases: a session with antennas 2 and 3 masked after one with all four and the reverse, scan shift with the new gates, a core reset in mid-session, the enable paths at SS, and skew at the port registers. The sections sent out did not repeat the plan's definition of idle, its reset style or the reset term of the stage gates, and several findings come from that. Each finding below is answered from the full plan and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - After a four-antenna session, a session masking antennas 2 and 3 would freeze ACC2 and ACC3 in mid-stream if the snapshot came before the old CIR and report were out; in the reverse order stale sums would stream.
+     - none
+     - The snapshot is taken only when the block is idle (every pass written back, the CIR streamed and the report accepted, Sequencing), so both orders pass. The antenna section now says so.
+     - ``test=sessions`` (a ``workload`` session, then a ``two_lane`` session with the mask written during the first); the reverse order follows a core reset there and is not run without one
+   * - U2
+     - Reopening a gate, a flop loaded on the snapshot edge would be missed, and ACC2 and ACC3 would add to old sums.
+     - none
+     - Nothing under the gate loads on the snapshot. The first-pass flag (``merge``) loads on ``pass_start``, at least 256 cycles after the gate opens. The plan states both.
+     - ``test=sessions``, ``test=workload``
+   * - U3
+     - Scan chains that cross between the shared tree and an antenna branch could fail shift hold at FF.
+     - medium
+     - Layout repairs hold with ``scan_en`` free, so the shift paths are repaired at FF, and the chains are restitched by clock leaf after the tree. No lockup latch is needed within one clock.
+     - sign-off slack in ``shift`` at SS and FF, and the own scan-shift check on the final netlist (run release_1.2)
+   * - U4
+     - The reset term in the antenna gate's enable would not reset the flops behind shut stage gates, and an asynchronous reset edge at the gate latch could cut a clock pulse to the SRAMs.
+     - minor
+     - Resets are synchronous and the reset is ORed into every stage gate's enable too, so all flops below take their reset value. The integrated gate passes no partial pulse for an enable that changes while the clock is high. A reset asserted within the latch's window at the clock's rising edge can shorten one pulse, as for every gate with the reset term since release 1.0. The SRAM contents are invalid after a core reset in any case.
+     - ``test=reset_core`` and the four-state reset check
+   * - U5
+     - Read data from the ACC1 to ACC3 SRAMs and accumulator valids cross from an antenna branch to shared registers, and the branch adds latency; the SRAM clock advance may find no net near 60 ps.
+     - medium
+     - The tree builder balances the branch against the shared tree. Mean clock arrival by unit stays within 20 ps of the others at SS and FF (run cts_03), and the SRAM advance achieved is reported with the layout.
+     - sign-off slack at SS, TT and FF in both modes (run release_1.2); the SRAM clock lines of the tree step (run cts_03)
+   * - U6
+     - The register port sits on clk_cfg, whose tree the sections did not give, and the 30 ps rule named no reference.
+     - minor
+     - The clk_cfg tree is unchanged (about 100 ps of insertion). The 30 ps (or 5% of the period) is the sign-off's bound on the port registers' arrivals about their mean at each corner.
+     - sign-off clocks check (run release_1.2)
+   * - U7
+     - The antenna gates of the last session stay open while the block is idle, so the idle figure depends on the session before it, and the plan said every gate enable comes from a valid flop.
+     - medium
+     - Not changed. The idle run follows a four-antenna session, so its figure is the higher case, and it stays within the idle target. The power section now says which gates stay open.
+     - ``make power-ratios`` (idle run after a four-antenna session)
+   * - U8
+     - The gating watch finds gates by RTL path, which a flattened netlist might not keep.
+     - none
+     - Synthesis keeps the hierarchical instance name of each gate (``g_antenna[N].u_cg_antenna``), and the watch strips escapes from it.
+     - the gating bench of the sign-off
+   * - U9
+     - A two-lane build would serve two antennas from one lane, which breaks per-antenna gating.
+     - none
+     - Only LANES = 4 is built, and elaboration stops on any other value (Lane count).
+     - elaboration
+   * - U10
+     - "At least 256 cycles" was not derived, and the crossing of ``LANE_MASK`` was not stated.
+     - minor
+     - A fragment's 512 taps are written as pairs, so the pass starts at least 256 cycles after the snapshot. ``LANE_MASK`` is a clk_core register written through the register crossing, and the snapshot reads it in clk_core.
+     - the plan (Antenna clocks, Clocks, resets and modes)

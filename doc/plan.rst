@@ -442,7 +442,36 @@ Three gates keep the reset out of their enable, because a reset load would move 
 
 These flops start unknown and are read only after an access has loaded them.
 
-The gating check (``scripts/gated_flops.tcl``) traces each flop's clock back to a gate or a port. On the final layout of run signoff_03 it finds 11,308 of 11,632 flops (97.2%) behind the gates, with at most 64 flops on one gate. The 324 ungated flops are valid, handshake and control flops.
+Antenna clocks
+~~~~~~~~~~~~~~
+
+The lane and accumulator of antennas 1 to 3 run on a clock of their own, ``clk_antenna[N]``, from a gate at ``g_antenna[N].u_cg_antenna`` in ``rfc_top``. The gate sits high in the tree, above the 17 stage gates of the lane, the 10 of the accumulator, the 31 valid, counter and channel flops of the two that are not gated, and the accumulator's SRAM clock. Antenna 0 has no such gate, because ``LANE_MASK`` bit 0 always reads one (interface specification, Registers), so its lane and ACC0 stay on clk_core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - value
+     - reason
+   * - enable
+     - ``(cfg_mask[N] & busy) | ~rst_n``
+     - the session's mask bit while the block is busy (the ``BUSY`` status: a session open, a fragment in work, a pass, an estimate or an output pending), and open during the core reset so that every flop below takes its reset value
+   * - test enable
+     - ``scan_en``
+     - open in ``shift``, so that the chains shift through the lane and accumulator flops
+
+The mask is the snapshot of ``LANE_MASK`` (a clk_core register, written through the register crossing) that ``rfc_ingest`` takes when a fragment 0 leaves the input buffer. That only happens while the block is idle, that is with every pass written back, the previous CIR streamed and its report accepted (Sequencing). A newly masked antenna's pipeline is therefore empty when its gate shuts, and its valid flops hold 0. A newly unmasked antenna's gate opens on the edge after the snapshot, since the session is open from its fragment 0. Once the last CIR beat and the report are out the block is no longer busy and every antenna gate shuts, so the branches stop while idle whatever the last session used. The lane sees its first tap and the accumulator its ``pass_start``, on which it also loads its first-pass flag, only after the fragment has been written into the fragment buffer, at least 256 cycles later (512 taps written as pairs), so nothing that the antenna must see reaches it while its gate is still shut.
+
+The snapshot register ``cfg_mask`` now has a reset, to 0001. Without it the gates would run on an unknown enable after power-up. After a core reset every antenna gate is open while the reset is applied, and the lanes and accumulators take their reset values. The stage gates below are open during the reset as well, since the reset is ORed into their enables. Once the synchronizer releases, the three gates shut until the next fragment 0 opens those of its session. A core reset in mid-session therefore leaves the lanes and accumulators reset and stopped, which is what the session abandon asks for. The accumulators' SRAMs keep their contents, as before.
+
+The SRAM clock of ACC1 to ACC3 is hung below its antenna gate, so it stops with the antenna. The hanging script (``flow/cts.tcl``) follows the ungated branch above the channel flops up to the first gate and accepts an antenna gate as the top of that branch. ACC0 and the fragment buffer SRAMs hang on the ungated tree as before.
+
+The enable is launched from ``cfg_mask``, whose flop is clocked at a leaf of the tree, and captured at the antenna gate, which is clocked near the top. The path gets the difference of the two latencies (about 150 ps at SS) on top of its own delay and still has more than half a period to spare. Hold on that path gains the same difference.
+
+The gating watch finds the antenna gates by their path (``.dut.g_antenna[N].``). The gate follows the snapshot, which changes when fragment 0 leaves the input buffer, while the watch's mask changes when fragment 0 is accepted at the port. The two differ only while a fragment 0 waits for the block to finish the session before it. In that wait the old session's antennas are still busy, so a watch run with an antenna masked by the new session but used by the old one would see its gate open. The watch's run (``two_lane``) has no such pair of sessions.
+
+
+The gating check (``scripts/gated_flops.tcl``) traces each flop's clock back to a gate or a port. On release 1.1 it found 11,308 of 11,632 flops (97.2%) behind the gates, with at most 64 flops on one gate. The ungated flops are valid, handshake and control flops, and those of lanes and accumulators 1 to 3 are now behind their antenna gates.
 
 Scan
 ----
@@ -458,12 +487,39 @@ Once the clock tree is built, ``flow/scan_restitch.tcl`` reorders every chain wi
 
 SDFH has only a QN output, and each flop's scan input takes the previous flop's QN, so every flop inverts. A chain of odd length therefore returns its input inverted at ``scan_out``. Chains 0 to 14 hold 769 or 770 flops and chain 15 holds 77 (run signoff_02). ``scan_en`` reaches the scan flops through a buffer tree that repair builds.
 
+Clock tree
+----------
+
+clk_core enters at the middle of the south edge, under the SRAM row, so that the tree starts equally far from both halves. The SRAM clock pins are taken off the clock net before the tree is built (``flow/cts_pre.tcl``), the tree builder builds the tree from the placed sinks, and each SRAM clock pin then gets a buffer of its own beside the pin, fed from the net of the register tree that brings it nearest to 60 ps ahead of the mean of the flops that drive the SRAM at SS (``flow/cts.tcl``). For ACC1 to ACC3 that net lies below the antenna gate.
+
+The structure is set by the gates rather than by the tree builder's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sinks
+     - count
+   * - upper tree, from the port
+     - stage gates of the shared units, lane 0 and ACC0, the three antenna gates, ungated flops, SRAM clock buffers of ACC0 and FB0 to FB3
+     - 178 gates, 223 flops, 5 SRAM buffers
+   * - below each antenna gate
+     - the 27 stage gates of its lane and accumulator, their 31 ungated flops and the SRAM clock buffer of the accumulator
+     - 3 branches
+   * - below each stage gate
+     - its flops, at most 64
+     - 11,300 flops in all
+
+Without the antenna gates the upper tree served 256 gates, 316 ungated flops and 8 SRAM buffers with 280 buffers (1.18 mW at the tree step, placement estimate). With them it has 114 buffers and 0.72 mW, in every activity run (run cts_03). The tree builder keeps its own cluster and cell choices. Clusters sized from the sink density (32 flops within 25 um, from a median gate of 44 flops over 17.5 um at 0.33 flops per um2), weaker leaf or tree cells and a skew bound of 20 ps were each tried, and each gave more buffers or more hold buffers (run cts_03).
+
+The target insertion delay at SS is 390 to 420 ps at the flops (estimate at the tree step), with the lanes and accumulators behind their antenna gates inside the range of the shared units: mean arrival by unit lies within 15 ps of the others at SS and 20 ps at FF (run cts_03). Hold repair in layout keeps a margin of 10 ps at FF, because the layout's FF hold read 1 ps above the sign-off's on release 1.1. The port registers at the west and east edges are on the upper tree, and the sign-off holds their arrivals within 30 ps (5% of the period) of their mean at every corner. clk_cfg has a tree of its own of about 100 ps.
+
 Power
 -----
 
-Every gate enable comes from a valid flop, so while the block is idle every gate is shut. The idle floor is then the clock tree up to the gate cells, the 324 ungated flops, the SRAM clock pins and leakage. The estimator is gated outside its run.
+Every stage gate's enable comes from a valid flop, and each antenna gate's from the session mask and the busy status, so while the block is idle every gate is shut. The idle floor is then the upper tree, the gate cells on it, the ungated flops of the shared units, the SRAM clock buffers of ACC0 and the fragment buffer, and leakage. The estimator is gated outside its run.
 
-The lane mask of the session closes every per-antenna part of a masked antenna for the whole session:
+The lane mask of the session closes every per-antenna part of a masked antenna for the whole session, and for antennas 1 to 3 the antenna gate also stops the branch of the tree that serves the lane and the accumulator, with their ungated flops and the accumulator's SRAM clock:
 
 .. list-table::
    :header-rows: 1
