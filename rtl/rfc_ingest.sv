@@ -212,8 +212,17 @@ module rfc_ingest (
     .gclk    (gclk_snapshot_report)
   );
 
+  // The antenna clock gates follow the mask, so it leaves reset with antennas 1 to 3 stopped
+  // until a session names them. Bit 0 always reads one in the register.
   always_ff @(posedge gclk_snapshot_core) begin
-    cfg_mask          <= reg_mask;
+    if (!rst_n) begin
+      cfg_mask <= 4'b0001;
+    end else begin
+      cfg_mask <= reg_mask;
+    end
+  end
+
+  always_ff @(posedge gclk_snapshot_core) begin
     cfg_frag_count    <= reg_frag_count;
     cfg_est_window    <= reg_est_window;
     cfg_est_threshold <= reg_est_threshold;

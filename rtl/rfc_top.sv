@@ -376,6 +376,23 @@ module rfc_top #(
   logic         acc_rvalid;
   logic [511:0] acc_rdata;
 
+  // ANTENNA CLOCKS
+  // The lane and accumulator of antennas 1 to 3 run on a clock gated by the session mask while
+  // the block is busy, so that the whole branch stops for a masked antenna and while idle.
+  // Antenna 0 is never masked.
+  logic [3:0] clk_antenna;
+
+  assign clk_antenna[0] = clk_core;
+
+  for (genvar a = 1; a < 4; a++) begin : g_antenna
+    rfc_clock_gate u_cg_antenna (
+      .clk     (clk_core),
+      .en      ((cfg_mask[a] & busy) | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (clk_antenna[a])
+    );
+  end
+
   rfc_lane u_lane0 (
     .clk       (clk_core),
     .rst_n     (rst_n),
@@ -393,7 +410,7 @@ module rfc_top #(
   );
 
   rfc_lane u_lane1 (
-    .clk       (clk_core),
+    .clk       (clk_antenna[1]),
     .rst_n     (rst_n),
     .test_en   (scan_en),
     .enable    (cfg_mask[1]),
@@ -409,7 +426,7 @@ module rfc_top #(
   );
 
   rfc_lane u_lane2 (
-    .clk       (clk_core),
+    .clk       (clk_antenna[2]),
     .rst_n     (rst_n),
     .test_en   (scan_en),
     .enable    (cfg_mask[2]),
@@ -425,7 +442,7 @@ module rfc_top #(
   );
 
   rfc_lane u_lane3 (
-    .clk       (clk_core),
+    .clk       (clk_antenna[3]),
     .rst_n     (rst_n),
     .test_en   (scan_en),
     .enable    (cfg_mask[3]),
@@ -468,7 +485,7 @@ module rfc_top #(
   );
 
   rfc_accum u_acc1 (
-    .clk         (clk_core),
+    .clk         (clk_antenna[1]),
     .rst_n       (rst_n),
     .test_en     (scan_en),
     .enable      (cfg_mask[1]),
@@ -493,7 +510,7 @@ module rfc_top #(
   );
 
   rfc_accum u_acc2 (
-    .clk         (clk_core),
+    .clk         (clk_antenna[2]),
     .rst_n       (rst_n),
     .test_en     (scan_en),
     .enable      (cfg_mask[2]),
@@ -518,7 +535,7 @@ module rfc_top #(
   );
 
   rfc_accum u_acc3 (
-    .clk         (clk_core),
+    .clk         (clk_antenna[3]),
     .rst_n       (rst_n),
     .test_en     (scan_en),
     .enable      (cfg_mask[3]),
