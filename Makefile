@@ -6,7 +6,8 @@ SYNTH_SDC    := constraints/rfc_func.sdc
 FLOW_SDC     := constraints/rfc_flow.sdc
 
 WORK_HOME    := $(abspath $(BUILD_DIR)/orfs)
-RESULTS      := $(WORK_HOME)/results/asap7/rfc/base
+FLOW_VARIANT ?= base
+RESULTS      := $(WORK_HOME)/results/asap7/rfc/$(FLOW_VARIANT)
 EQ_STAGE     ?= 3_3_place_gp
 EQ_NETLIST   := $(RESULTS)/$(EQ_STAGE).v
 
@@ -23,7 +24,7 @@ CTS_HOOKS  := flow/cts_pre.tcl flow/cts.tcl flow/scan_restitch.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DHLx* DLLx*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   DONT_USE_CELLS="$(DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -35,7 +36,7 @@ synth: $(SYNTH_NETLIST)
 
 # A new netlist or constraint starts the layout again from its first step.
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
-	rm -rf $(RESULTS) $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
+	rm -rf $(RESULTS) $(foreach dir,logs reports objects,$(WORK_HOME)/$(dir)/asap7/rfc/$(FLOW_VARIANT))
 	mkdir -p $(RESULTS)
 	cp $< $@
 

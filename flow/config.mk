@@ -54,7 +54,9 @@ export SKIP_REPORT_METRICS    = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+# The layout's hold at FF read 1 ps above the sign-off's on release 1.1, so 10 ps of margin
+# leaves about 9 ps at sign-off with fewer hold buffers than 15 ps gave.
+export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route.tcl

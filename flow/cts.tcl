@@ -46,7 +46,9 @@ proc mean_flop_arrival {sram} {
 }
 
 # Nets from the flop's clock pin up to the clock port. A flop behind a clock gate gives
-# none, since the SRAM clock must not be gated.
+# none, since the SRAM clock must not be gated by the enables of its data. An antenna's
+# gate is the exception: its SRAM stops with the rest of the antenna, so the branch ends
+# at that gate's output.
 proc ungated_branch {flop} {
   set branch {}
   set inverted 0
@@ -61,6 +63,12 @@ proc ungated_branch {flop} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [string match *u_cg_antenna* [$inst getName]]} {
+      if {!$inverted} {
+        lappend branch $net
+      }
+      return $branch
+    }
     if {![regexp {^(BUF|INV)} $master]} {
       return {}
     }

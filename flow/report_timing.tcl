@@ -11,6 +11,11 @@ if {[info exists ::env(SPEF)]} {
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
+# The routed figures read the layout's own extraction, which gave SS hold 5.7 ps better than the
+# sign-off's on release 1.1, so they are printed as estimates. The sign-off's slack is the figure
+# of record.
+set kind [expr {[info exists ::env(SPEF)] ? "estimate from the layout's extraction" : "estimate from placement"}]
+puts "Worst slack by corner ($kind, not the sign-off's)"
 foreach corner $::env(CORNERS) {
   puts "$corner: setup [format %.1f [sta::worst_slack -max -corner $corner]], hold [format %.1f [sta::worst_slack -min -corner $corner]]"
 }
