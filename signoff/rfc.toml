@@ -89,7 +89,7 @@ needs = ["build/flow/orfs/results/asap7/rfc/eco/6_final.v"]
 
 [[fault]]
 name = "ungated_lane_bank"
-build = "python3 tests/faults/ungate_bank.py build/flow/orfs/results/asap7/rfc/eco/6_final.def u_lane3. u_acc3."
+build = "python3 tests/faults/ungate_bank.py build/flow/orfs/results/asap7/rfc/eco/6_final.def u_lane3. u_acc3. 'g_antenna[3].'"
 command = "make gated-flops RESULTS=build/flow/orfs/results/asap7/rfc/eco"
 says = "below 90%"
 needs = ["build/flow/orfs/results/asap7/rfc/eco/6_final.def"]

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Usage: ungate_bank.py DEF PREFIX...
 
-Deliberate test bug: every clock gate whose instance name starts with one of the prefixes
-is bypassed in the DEF. The loads of its gated clock net move onto the net that feeds its
+Deliberate test bug: every clock gate whose instance name, without escapes, starts with one
+of the prefixes is bypassed in the DEF. Gates behind gates are bypassed together, so an
+antenna gate and the stage gates below it leave their flops on the tree. The loads of its gated clock net move onto the net that feeds its
 clock input, so the flops behind it are clocked from the tree without a gate. The DEF is
 replaced through a new file, so a copy that shares its data with the original stays intact.
 """
@@ -44,7 +45,7 @@ def main():
     for number, (first, last) in enumerate(nets):
         head, _ = split(first, last)
         for instance, pin in CONNECTION.findall(head):
-            if pin in ("CLK", "GCLK") and instance.startswith(prefixes) and instance.endswith("u_icg"):
+            if pin in ("CLK", "GCLK") and instance.replace("\\", "").startswith(prefixes) and instance.endswith("u_icg"):
                 gates.setdefault(instance, {})[pin] = number
     bypassed = {name: pins for name, pins in gates.items() if "CLK" in pins and "GCLK" in pins}
     if not bypassed:
