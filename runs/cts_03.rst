@@ -178,9 +178,31 @@ measured by the power ratio check (``make power-ratios``), with the layout's ext
      - 20.18
      - 56.3%
      - 11.4%
+   * - d1
+     - 3,324
+     - 20.16
+     - 57.0%
+     - 8.1%
+   * - base (release 1.1 design, this flow)
+     - 1,693
+     - 20.00
+     - 58.8%
+     - 11.3%
 
-The two-lane ratio meets its target of 57%. Four-lane power rose by 0.25 mW and the
-idle ratio by 0.1 point. The idle run follows a four-antenna session, and the antenna
-gates of that session stayed open while the block was idle, so the three branches ran
-(about 0.45 mW at the tree step). The next attempt closes each antenna gate while the
-block is not busy.
+In b1 and c1 the two-lane ratio met its target of 57%, while four-lane power rose by
+0.25 mW and the idle ratio by 0.1 point. The idle run follows a four-antenna session,
+and the antenna gates of that session stayed open while the block was idle, so the
+three branches ran (about 0.45 mW at the tree step). Attempt d1 closes each antenna gate
+while the block is not busy (design review U7), and idle fell to 8.1%.
+
+d1 is a new synthesis, and its layout is a new draw: it ended with 3,324 hold buffers,
+of which 2,461 sit between flops under two different gates (1,552 in c1), and with a
+layout setup estimate of +4.7 ps at SS (+17.2 in c1). The extra hold buffers cost about
+0.17 mW in four-lane power and put the two-lane ratio at 57.04%. The same count varied
+from 1,693 to 3,324 over these four layouts of nearly the same netlist, and a layout of
+the release 1.1 design in the same flow already gives 20.00 mW at full load, against
+19.93 mW for release 1.1 itself.
+
+d1's RTL is the design of release 1.2. Layout repeats exactly only at a fixed thread
+count, so the release layout is built again with eight threads, as the release run
+builds it, and its figures are those of run signoff_04.
