@@ -6,7 +6,7 @@ Pika-RFC is delivered as one flat ASAP7 hard macro, ``rfc_top``, that combines t
 Views
 -----
 
-The hand-off views are written by ``make views`` from the final layout after the ECO stage (``build/flow/orfs/results/asap7/rfc/eco/6_final.*``) into ``build/views/``, and ``make views-check`` reads them back. Every view is copied or written by a script from that layout and the project's constraints, so a new layout or a change of constraints gives new views with nothing typed in by hand. The last whole sign-off on the final layout passed in both modes at SS, TT and FF (run signoff_03). ``tools/README.rst`` names the tool for each step.
+The hand-off views are written by ``make views`` from the final layout after the ECO stage (``build/flow/orfs/results/asap7/rfc/eco/6_final.*``) into ``build/views/``, and ``make views-check`` reads them back. Every view is copied or written by a script from that layout and the project's constraints, so a new layout or a change of constraints gives new views with nothing typed in by hand. The last whole sign-off on the final layout passed in both modes at SS, TT and FF (runs signoff_04 and release_1.2). ``tools/README.rst`` names the tool for each step.
 
 .. list-table::
    :header-rows: 1
@@ -229,35 +229,39 @@ Standard-cell power comes from three gate-level runs of the top-level testbench 
      - measured
    * - four-lane full load, standard cells
      - none
-     - 19.93 mW (run signoff_03, own checks)
+     - 20.16 mW (run signoff_04, own checks)
    * - two active lanes, standard cells
      - at most 60% of four-lane full load
-     - 11.76 mW, 59.0% (run signoff_03, own checks)
+     - 11.50 mW, 57.0% (run signoff_04, own checks)
    * - idle (clock running, no fragment), standard cells
      - at most 15% of four-lane full load
-     - 2.25 mW, 11.3% (run signoff_03, own checks)
+     - 1.63 mW, 8.1% (run signoff_04, own checks)
    * - whole block at the workload, SRAMs included
      - none
-     - 54.5 mW, of which 36.1 mW in the SRAMs (run signoff_03)
+     - 54.1 mW, of which 35.5 mW in the SRAMs (run signoff_04)
    * - each SRAM while active, for IR analysis
      - 1.5 mW (model)
      - none
    * - static IR drop, per rail
      - at most 2%
-     - 0.52%, 3.6 mV (run signoff_03)
+     - 0.51%, 3.6 mV (run signoff_04)
 
-``runs/power_01.rst`` breaks the three runs down by unit and class. The clock tree above the clock gates (about 1.3 mW) runs in every mode, and with the two active lanes and the estimator it sets the two-lane ratio.
+``runs/power_01.rst`` breaks the three runs down by unit and class, and ``runs/power_02.rst`` the clock tree by branch. Since release 1.2 the lanes and accumulators of antennas 1 to 3 sit behind antenna clock gates that follow the session mask while the block is busy, so a masked antenna's branch of the tree stops, and every antenna branch stops while the block is idle. The upper tree (about 0.7 mW) runs in every mode.
 
 Sign-off state
 --------------
 
-The whole sign-off gave SIGNOFF PASS on the final layout (run signoff_03), with the ECO stage leaving the routed layout unchanged, and the project's own checks (scan shift through every chain, the four-state and random-start reset runs, the SLVT share, the gated share, the power ratios, the clock report and the equivalence of the final netlist) passed on the same layout. Open items, if any, stand in ``signoff/pending``. Note these margins:
+The whole sign-off passed on the release 1.2 layout (runs signoff_04 and release_1.2), and the project's own checks (scan shift through every chain, the four-state and random-start reset runs, the SLVT share, the gated share, the power ratios, the clock report and the equivalence of the final netlist) passed on the same layout. Open items, if any, stand in ``signoff/pending``. Note these margins:
 
-- the two-lane power ratio is 59.0% against 60%;
-- hold at FF is +14.0 ps, and setup at SS is +26.8 ps;
-- static IR drop (0.52%) is fed over all the block's M9 straps, so the chip grid's own drop comes on top.
+- hold at FF is +10.2 ps, and setup at SS is +21.1 ps;
+- static IR drop (0.51%) is fed over all the block's M9 straps, so the chip grid's own drop comes on top.
+
+Release 1.2 at the ports
+------------------------
+
+Release 1.2 changes no port, pin, outline or register. The layout is new, so every port's timing changed a little. The sign-off's clk_core latency is 403 ps with 25.6 ps of spread at the port registers (run signoff_04), and the own clock report gives 365 to 464 ps at SS (mean 434.9 ps) and 190 to 248 ps at FF over all clk_core sinks, SRAM clock pins included. The chip's clock tree should be balanced to the Liberty views of this layout, not to those of release 1.1. The views in ``build/views`` are built from it, and their read-back gives the sign-off's setup and hold within 2 ps at SS and FF in both modes.
 
 Unity-gain coefficients
 -----------------------
 
-The unity-gain layout (variant ``gain``, run eco_gain_01) differs from release 1.0 only in the interpolator's coefficient rows 1, 2, 14 and 15, which now sum to 64. At the ports this changes nothing but the gain: a fragment whose drift phase falls on one of those rows is now added with the same gain as on any other phase, where release 1.0 added it about 1.6% lower or higher. Ports, pins, outline, clock tree, timing and the register map are unchanged, and the views in ``build/views`` are built from this layout. Their read-back gives the sign-off's setup and hold within 0.8 ps at SS and FF in both modes (worst setup +26.8 ps at SS, hold +14.0 ps at FF).
+The unity-gain layout of release 1.1 (run eco_gain_01) differed from release 1.0 only in the interpolator's coefficient rows 1, 2, 14 and 15, which now sum to 64. At the ports this changes nothing but the gain: a fragment whose drift phase falls on one of those rows is now added with the same gain as on any other phase, where release 1.0 added it about 1.6% lower or higher. The table is part of the RTL since release 1.2.

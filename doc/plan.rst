@@ -512,7 +512,7 @@ The structure is set by the gates rather than by the tree builder's settings:
 
 Without the antenna gates the upper tree served 256 gates, 316 ungated flops and 8 SRAM buffers with 280 buffers (1.18 mW at the tree step, placement estimate). With them it has 114 buffers and 0.72 mW, in every activity run (run cts_03). The tree builder keeps its own cluster and cell choices. Clusters sized from the sink density (32 flops within 25 um, from a median gate of 44 flops over 17.5 um at 0.33 flops per um2), weaker leaf or tree cells and a skew bound of 20 ps were each tried, and each gave more buffers or more hold buffers (run cts_03).
 
-The target insertion delay at SS is 390 to 420 ps at the flops (estimate at the tree step), with the lanes and accumulators behind their antenna gates inside the range of the shared units: mean arrival by unit lies within 15 ps of the others at SS and 20 ps at FF (run cts_03). Hold repair in layout keeps a margin of 10 ps at FF, because the layout's FF hold read 1 ps above the sign-off's on release 1.1. The port registers at the west and east edges are on the upper tree, and the sign-off holds their arrivals within 30 ps (5% of the period) of their mean at every corner. clk_cfg has a tree of its own of about 100 ps.
+The target insertion delay at SS is 390 to 420 ps at the flops (estimate at the tree step, 389 to 421 ps reached in run signoff_04; 365 to 464 ps extracted, SRAM clock pins included), with the lanes and accumulators behind their antenna gates inside the range of the shared units: mean arrival by unit lies within 15 ps of the others at SS and 20 ps at FF (run cts_03). Hold repair in layout keeps a margin of 10 ps at FF, because the layout's FF hold read 1 ps above the sign-off's on release 1.1. The port registers at the west and east edges are on the upper tree, and the sign-off holds their arrivals within 30 ps (5% of the period) of their mean at every corner. clk_cfg has a tree of its own of about 100 ps.
 
 Power
 -----
@@ -539,7 +539,7 @@ The lane mask of the session closes every per-antenna part of a masked antenna f
    * - output
      - the antenna's capture registers, the FIFO half of an antenna pair that is wholly masked, and the output register half of that pair, loaded with zeros once at the start
 
-On the signed-off layout the two-lane run takes 59.0% and the idle run 11.3% of the four-lane standard-cell power (19.93 mW at the typical corner, run signoff_03). ``runs/power_01.rst`` breaks the runs down by unit and class. A masked antenna's lane and accumulator draw about 0.05 mW each, and the clock tree above the gates (about 1.3 mW) does not follow the mask, so the two-lane ratio keeps one point of margin.
+On the release 1.2 layout the two-lane run takes 57.0% (57.04%) and the idle run 8.1% of the four-lane standard-cell power (20.16 mW at the typical corner, run signoff_04). ``runs/power_01.rst`` breaks the runs down by unit and class, and ``runs/power_02.rst`` the clock tree of release 1.1 by branch, which is where the antenna gates came from. On release 1.1 the branches, gate pins and ungated flops that serve only antennas 2 and 3 drew 0.33 mW in the two-lane run, and the upper tree 1.5 mW in every run. The aim of 57% is missed by 0.04 point, because this layout has 3,324 hold buffers where a layout of the same design had 2,439 and gave 56.3% (run cts_03).
 
 Floorplan
 ---------

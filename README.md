@@ -4,7 +4,25 @@ Pika-RFC is the ranging fragment combiner of an 802.15.4ab UWB transceiver. In m
 
 ![Routed layout](doc/layout.png)
 
-The routed block is 247.4 x 155.5 um. The SRAMs stand in one row across the middle in face-to-face pairs, ingest sits in the west column, the output and detector in the east column, and the lanes in the strips above and below the row (run closure_02).
+The routed block is 247.4 x 155.5 um. The SRAMs stand in one row across the middle in face-to-face pairs, ingest sits in the west column, the output and detector in the east column, and the lanes in the strips above and below the row (run signoff_04).
+
+## Release 1.2
+
+Release 1.2 is the block's first power recovery. The lane and accumulator of antennas 1 to 3 now run on a clock gated by the session mask while the block is busy (`g_antenna[N].u_cg_antenna`), so the whole branch of the clock tree that serves a masked antenna stops, with its stage gates, its ungated flops and its SRAM clock. The upper clock tree then serves 178 gates and 223 ungated flops instead of 256 and 316, and its power at the tree step fell from 1.18 to 0.72 mW (runs power_02 and cts_03). The layout is new, built by the flow from the same floorplan, with a hold repair margin of 10 ps. The unity-gain coefficient table of release 1.1 is part of the RTL.
+
+**Release 1.2 is commit RELEASE_COMMIT.** From a clean checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt the block from synthesis to GDS, ran the whole sign-off with the release bars and compared its figures with `runs/signoff.csv`, then ran the project's own checks (run release_1.2).
+
+| figure | release 1.1 | release 1.2 | target of this release |
+|---|---|---|---|
+| two-lane standard-cell power against four-lane | 59.0% (eco_gain_01) | 57.0% (57.04%, signoff_04) | at most 57%, missed by 0.04 point |
+| idle against four-lane | 11.3% (eco_gain_01) | 8.1% (signoff_04) | at most 11.3% |
+| four-lane standard-cell power at TT | 19.93 mW (closure_02) | 20.16 mW (signoff_04) | not above, missed by 0.23 mW |
+| clock tree power, four-lane | 3.40 mW (power_01) | CLOCK_TREE_MW (signoff_04) | 3.40 mW or less |
+| clk_core insertion delay at SS, min to max | 313 to 420 ps | 389 to 421 ps at the tree step; 365 to 464 ps extracted, SRAM pins included (signoff_04, own clock report) | 390 to 420 ps at the flops (plan), missed once extracted |
+| hold buffers | 2,882 | 3,324 (signoff_04) | fewer, missed |
+| setup at SS, hold at FF and SS | +26.8, +14.0, +17.0 ps | +21.1, +10.2, +21.3 ps (signoff_04) | met |
+
+The misses are listed under Open items.
 
 ## Release 1.0
 
@@ -28,33 +46,37 @@ The interpolator's coefficient rows 1, 2, 14 and 15 now sum to 64 in the design 
 
 ## Targets and results
 
-Every figure below names the run that produced it. The design is flat, so the sign-off's own timing is its flat timing. The RTL was frozen at commit cf7d881; the changes since then are the reset bypass, the input buffer gating and the lane-count check, each with its reason in `runs/`.
+Every figure below names the run that produced it. The design is flat, so the sign-off's own timing is its flat timing. The RTL was frozen at commit cf7d881; the changes since then are the reset bypass, the input buffer gating, the lane-count check, the unity-gain table and the antenna clock gates, each with its reason in `runs/`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +26.8 ps | signoff_03 |
-| setup at SS, shift, 10 ns | >= 0 ps | +743 ps | signoff_03 |
-| hold at FF, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +14.0 ps | signoff_03 |
-| hold at SS, func and shift | >= 0 ps | +17.0 ps | signoff_03 |
-| SLVT cells | <= 28% | 6.4% | signoff_03 (own checks) |
-| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.52% (3.6 mV) | signoff_03 |
-| idle standard-cell power against four-lane full load | <= 15% | 11.3% | signoff_03 (own checks) |
-| two active lanes against four-lane full load | <= 60% | 59.0% | signoff_03 (own checks) |
-| flops behind clock gates | >= 90% | 97.2% | signoff_03 (own checks) |
-| first-path report after the final fragment's last tap | <= 850 cycles | 373 (workload), 559 (worst bench case) | signoff_03 (bench) |
-| sustained fragment period at four lanes | <= 700 cycles | 642 | signoff_03 (bench) |
-| synthesized cells (planned 50,000, locked ceiling 100,000) | <= 100,000 | 60,590 | signoff_03 |
-| router and DRC violations, LVS | none | 0, 0, clean | signoff_03 |
-| RTL line and branch coverage | >= 90% | 99.9%, 99.7% | signoff_03 |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30 (27 with the gating watch), 18 of 20 | release_1.0 (signoff_03) |
-| die, utilization at the floorplan and final | 1.6:1, 54% | 247.4 x 155.5 um, 54%, 58.3% | signoff_03 |
+| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +21.1 ps | signoff_04 |
+| setup at SS, shift, 10 ns | >= 0 ps | +733 ps | signoff_04 |
+| hold at FF, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +10.2 ps | signoff_04 |
+| hold at SS, func and shift | >= 0 ps | +21.3 ps | signoff_04 |
+| SLVT cells | <= 28% | 7.3% of 67,898 | signoff_04 (own checks) |
+| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.51% (3.6 mV) | signoff_04 |
+| idle standard-cell power against four-lane full load | <= 15% | 8.1% | signoff_04 (own checks) |
+| two active lanes against four-lane full load | <= 60% | 57.0% | signoff_04 (own checks) |
+| flops behind clock gates | >= 90% | 98.0% | signoff_04 (own checks) |
+| first-path report after the final fragment's last tap | <= 850 cycles | 373 (workload), 559 (worst bench case) | signoff_04 (bench) |
+| sustained fragment period at four lanes | <= 700 cycles | 642 | signoff_04 (bench) |
+| synthesized cells (planned 50,000, locked ceiling 100,000) | <= 100,000 | 60,836 | signoff_04 |
+| router and DRC violations, LVS | none | 0, 0, clean | signoff_04 |
+| RTL line and branch coverage | >= 90% | 99.9%, 99.7% | signoff_04 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30 (27 with the gating watch), 18 of 20 | signoff_04 |
+| die, utilization at the floorplan and final | 1.6:1, 54% | 247.4 x 155.5 um, 54%, 58.3% | signoff_04 |
 
 ## Open items
 
-- The two-lane power ratio is 59.0% against 60%, one point of margin where three were aimed at. The masked antennas draw about 0.2 mW; the rest is the clock tree above the gates, the two active lanes and the shared units (`runs/power_01.rst`).
-- Hold buffers vary by several hundred from one layout to the next (2,104 and 2,882 in runs closure_01 and closure_02).
+- The two-lane ratio is 57.04% against the aim of 57% (the limit is 60%). The layout of release 1.2 has 3,324 hold buffers, of which 2,461 sit between flops under two different gates; a layout of the same design with 2,439 gave 56.3% (run cts_03). The hold buffers cost about 0.17 mW at full load.
+- Four-lane standard-cell power is 20.16 mW, 0.23 mW above release 1.1. A layout of the release 1.1 design in the same flow already gives 20.00 mW, and the antenna branches add a gate level for lanes 1 to 3.
+- clk_core insertion at SS rose to 365 to 464 ps (434.9 ps mean, own clock report), because lanes and accumulators 1 to 3 sit behind a second gate and the tree is balanced to them. Setup at SS fell from +26.8 to +21.1 ps.
+- Hold buffers vary by more than a thousand from one layout to the next of nearly the same netlist (1,693 to 3,324 in run cts_03), and settings that bound the tree's skew raised them. The cause is not found.
+- The antenna gates follow the mask snapshot, and the gating watch follows the mask at the port: a watched run that masks an antenna used by the session before it, with the new fragment 0 waiting, would see the gate open in between (design review U7 and the plan, Antenna clocks). The watch's run has no such pair of sessions.
+- The SRAM clocks of ACC0, FB0 and FB2 lead their flops by 58, 48 and 52 ps at SS after the tree, short of the planned 60 ps, because no net of their branches arrives nearer. Sign-off slack passes at every corner.
 - Static IR is fed over all the block's M9 straps; the chip's bump pitch is not modelled.
-- Five mutant survivors are reachable by no port-level test, with the reasons in `tb/README.rst`.
+- Five mutants survive (three of all, with the gating watch, and two of control). The survivors of earlier releases have their reasons in `tb/README.rst`; this release's list (`build/signoff/rfc/mutants`) was not compared with it.
 
 ## Building and testing
 
