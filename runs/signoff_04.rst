@@ -79,6 +79,31 @@ Own checks on the same layout:
      - 0.52%
      - 0.51%
 
+The clock tree of this layout, by the methods of runs power_01 and power_02 (TT,
+extracted, the own checks' activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1 (four / two / idle, mW)
+     - this run (four / two / idle, mW)
+   * - whole clock tree (power_01's class)
+     - 3.40 / 2.52 / 1.48 (signoff_02)
+     - 3.51 / 2.27 / 1.16
+   * - upper tree
+     - 1.51 in every run, 272 buffers
+     - 1.08 in every run, 145 buffers
+   * - trees below the gates, antenna branches included
+     - 1.83 / 0.98 / 0.00
+     - 2.35 / 1.12 / 0.00
+   * - gate cells
+     - 0.25 / 0.18 / 0.10
+     - 0.14 / 0.13 / 0.07
+   * - hold buffers
+     - 0.56 / 0.40 / 0.00 (power_01)
+     - 0.50 / 0.40 / 0.00
+
 The hand-off views were built from this layout (``make views``), and ``make
 views-check`` read them back with every setup and hold figure within 2 ps of the
 sign-off's and none negative.

@@ -8,7 +8,7 @@ The routed block is 247.4 x 155.5 um. The SRAMs stand in one row across the midd
 
 ## Release 1.2
 
-Release 1.2 is the block's first power recovery. The lane and accumulator of antennas 1 to 3 now run on a clock gated by the session mask while the block is busy (`g_antenna[N].u_cg_antenna`), so the whole branch of the clock tree that serves a masked antenna stops, with its stage gates, its ungated flops and its SRAM clock. The upper clock tree then serves 178 gates and 223 ungated flops instead of 256 and 316, and its power at the tree step fell from 1.18 to 0.72 mW (runs power_02 and cts_03). The layout is new, built by the flow from the same floorplan, with a hold repair margin of 10 ps. The unity-gain coefficient table of release 1.1 is part of the RTL.
+Release 1.2 is the block's first power recovery. The lane and accumulator of antennas 1 to 3 now run on a clock gated by the session mask while the block is busy (`g_antenna[N].u_cg_antenna`), so the whole branch of the clock tree that serves a masked antenna stops, with its stage gates, its ungated flops and its SRAM clock. The upper clock tree then serves 178 gates and 223 ungated flops instead of 256 and 316, and its power at the tree step fell from 1.18 to 0.72 mW (runs power_02 and cts_03). On the routed layout the upper tree has 145 buffers and 1.08 mW against 272 and 1.51 mW in release 1.1, while the trees below the gates grew from 1.83 to 2.35 mW at full load, because lanes and accumulators 1 to 3 gained a level (run signoff_04). The layout is new, built by the flow from the same floorplan, with a hold repair margin of 10 ps. The unity-gain coefficient table of release 1.1 is part of the RTL.
 
 **Release 1.2 is commit RELEASE_COMMIT.** From a clean checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt the block from synthesis to GDS, ran the whole sign-off with the release bars and compared its figures with `runs/signoff.csv`, then ran the project's own checks (run release_1.2).
 
@@ -17,7 +17,7 @@ Release 1.2 is the block's first power recovery. The lane and accumulator of ant
 | two-lane standard-cell power against four-lane | 59.0% (eco_gain_01) | 57.0% (57.04%, signoff_04) | at most 57%, missed by 0.04 point |
 | idle against four-lane | 11.3% (eco_gain_01) | 8.1% (signoff_04) | at most 11.3% |
 | four-lane standard-cell power at TT | 19.93 mW (closure_02) | 20.16 mW (signoff_04) | not above, missed by 0.23 mW |
-| clock tree power, four-lane | 3.40 mW (power_01) | CLOCK_TREE_MW (signoff_04) | 3.40 mW or less |
+| clock tree power, four-lane | 3.40 mW (power_01) | 3.51 mW; 2.27 mW two-lane, 1.16 mW idle (signoff_04, breakdown) | 3.40 mW or less, missed |
 | clk_core insertion delay at SS, min to max | 313 to 420 ps | 389 to 421 ps at the tree step; 365 to 464 ps extracted, SRAM pins included (signoff_04, own clock report) | 390 to 420 ps at the flops (plan), missed once extracted |
 | hold buffers | 2,882 | 3,324 (signoff_04) | fewer, missed |
 | setup at SS, hold at FF and SS | +26.8, +14.0, +17.0 ps | +21.1, +10.2, +21.3 ps (signoff_04) | met |
