@@ -24,3 +24,4 @@ release_1.1,2026-12-24,6_final,26.8,0.0,14.0,0,0,21729,clean checkout of f111d26
 power_02,2026-12-24,6_final,,,,,,,release 1.1 clock tree by branch: upper tree 272 buffers 1.505 mW in every run; branches gates and ungated flops of antennas 2 and 3 only 0.33 mW in two-lane; 2285 of 2882 hold buffers between flops of two gates
 cts_03,2026-12-24,4_cts,,,,,,,antenna gates and tree settings judged at the tree step; b1 (gates for antennas 1 to 3 and the builder's own settings) best with upper tree 114 buffers 0.72 mW and two-lane 55.9% estimated; routed b1 c1 d1 57.0 to 56.3%
 signoff_04,2026-12-24,6_final,21.1,0.0,10.2,0,0,10503,release 1.2 design: antenna gates with busy; two-lane 57.04% idle 8.1% four-lane 20.16 mW; 3324 hold buffers; sign-off passed all but the ungated_lane_bank fault whose script then was mended (faults 4 of 4)
+release_1.2,2026-12-24,6_final,21.1,0.0,10.2,0,0,10503,clean checkout of 7e62f50; make signoff with --release; SIGNOFF PASS 30 checks with record 24 of 24; own checks pass; DEF equal to signoff_04

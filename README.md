@@ -10,7 +10,7 @@ The routed block is 247.4 x 155.5 um. The SRAMs stand in one row across the midd
 
 Release 1.2 is the block's first power recovery. The lane and accumulator of antennas 1 to 3 now run on a clock gated by the session mask while the block is busy (`g_antenna[N].u_cg_antenna`), so the whole branch of the clock tree that serves a masked antenna stops, with its stage gates, its ungated flops and its SRAM clock. The upper clock tree then serves 178 gates and 223 ungated flops instead of 256 and 316, and its power at the tree step fell from 1.18 to 0.72 mW (runs power_02 and cts_03). On the routed layout the upper tree has 145 buffers and 1.08 mW against 272 and 1.51 mW in release 1.1, while the trees below the gates grew from 1.83 to 2.35 mW at full load, because lanes and accumulators 1 to 3 gained a level (run signoff_04). The layout is new, built by the flow from the same floorplan, with a hold repair margin of 10 ps. The unity-gain coefficient table of release 1.1 is part of the RTL.
 
-**Release 1.2 is commit RELEASE_COMMIT.** From a clean checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt the block from synthesis to GDS, ran the whole sign-off with the release bars and compared its figures with `runs/signoff.csv`, then ran the project's own checks (run release_1.2).
+**Release 1.2 is commit 7e62f50.** The commits after it change only documents and run records. From a clean checkout of it with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt the block from synthesis to GDS, ran the whole sign-off with the release bars and compared its figures with `runs/signoff.csv`, then ran the project's own checks (run release_1.2). It gave SIGNOFF PASS with 30 checks passed and the record check passing all 24 figures, every own check passed, and the final DEF equals that of run signoff_04.
 
 | figure | release 1.1 | release 1.2 | target of this release |
 |---|---|---|---|
@@ -84,7 +84,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the unit testbenches, the sign-off's function checks (`signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. It took 18 minutes on 8 cores from a clean clone of the release commit.
+It runs the reference model's tests, the unit testbenches, the sign-off's function checks (`signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. It took about 30 minutes on four cores, beside a release run, from a clean clone of commit 45df0d1 with an empty HOME (run release_1.2).
 
 | target | what it builds |
 |---|---|
