@@ -196,8 +196,8 @@ The antenna clock gates, the clock tree with them and the power sections of the 
    * - U7
      - The antenna gates of the last session stay open while the block is idle, so the idle figure depends on the session before it, and the plan said every gate enable comes from a valid flop.
      - medium
-     - Not changed. The idle run follows a four-antenna session, so its figure is the higher case, and it stays within the idle target. The power section now says which gates stay open.
-     - ``make power-ratios`` (idle run after a four-antenna session)
+     - The enable of each antenna gate is ``(cfg_mask[N] & busy) | ~rst_n`` (release 1.2), so every antenna gate shuts once the block is idle, whatever the last session used. The gating watch follows the session mask snapshot that the gates follow, and a watched pair of sessions masks in the second an antenna that the first used.
+     - ``make power-ratios`` (idle run after a four-antenna session), the gating bench's runs
    * - U8
      - The gating watch finds gates by RTL path, which a flattened netlist might not keep.
      - none
@@ -206,10 +206,61 @@ The antenna clock gates, the clock tree with them and the power sections of the 
    * - U9
      - A two-lane build would serve two antennas from one lane, which breaks per-antenna gating.
      - none
-     - Only LANES = 4 is built, and elaboration stops on any other value (Lane count).
-     - elaboration
+     - In the two-lane build lane 1 serves antennas 1 and 3, so its gate follows both mask bits and ``busy``, and its stage gates the mask bit of the antenna of the current pass (Two-lane build, Clock gating). The four-lane block keeps one gate per antenna.
+     - the gating bench of both builds, the ``two_lane_lane_gate`` fault
    * - U10
      - "At least 256 cycles" was not derived, and the crossing of ``LANE_MASK`` was not stated.
      - minor
      - A fragment's 512 taps are written as pairs, so the pass starts at least 256 cycles after the snapshot. ``LANE_MASK`` is a clk_core register written through the register crossing, and the snapshot reads it in clk_core.
      - the plan (Antenna clocks, Clocks, resets and modes)
+
+Fifth review
+------------
+
+The two-lane build's sections of the plan and the interface specification were read by one reader who had only the requirements and those sections, with the four-lane pipeline, cycle budget, antenna clocks and floorplan. The reader worked a two-antenna session on each pairing, a mask that stops one antenna of a lane whose other antenna is active, a core reset between the two passes, back-to-back fragments with the fragment buffer full during the upper pass, the worst report latency and the floorplan's area and pin counts. The pass table, the gating of both lanes, a reset in either pass, the bank reuse, the ACC0 running sum, the 1,178-cycle period, the 1,221-cycle worst report, the alignment of the follower reads and the floorplan arithmetic came out without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The plan did not say when the pass flag returns to the lower pass. If it stayed high until the next lower launch, the next fragment's estimator would stream antenna 2 from the upper SRAM, and with mask 1001 its slice would be shut.
+     - high
+     - The flag resets low, is set at the upper pass's start and falls with its ``wb_last``. The fragment buffer copies it at every stream start, and an estimator stream starts with it low.
+     - ``test=workload`` and ``test=sessions`` on the two-lane build (multi-fragment sessions with antennas 2 and 3, checked against the model's ``LAST_RESIDUAL``, CIR and report)
+   * - V2
+     - With mask 0101 the follower read of the stopped ACC1 returns a stale word, and with mask 1001 a read strobe taken from ACC2 would never fire.
+     - medium
+     - The strobe is the OR of both lanes' output valids. The detector drops a masked antenna's word itself (capture gated, magnitude zero), so the stale word is never used.
+     - ``test=two_lane``, ``test=sessions`` and the gating bench's pair of sessions on the two-lane build
+   * - V3
+     - The 60% full-load target holds only if the share of four-lane full load that does not scale with work stays under about 12%.
+     - medium
+     - The share is measured from the power runs. If the ratio misses, the lane 1 and accumulator gates can be narrowed to their own pass.
+     - the two-lane power ratios (own check)
+   * - V4
+     - The idle target against the two-lane build's own full load is stricter than the specification's reference.
+     - low
+     - The stricter target is kept, and the ratio against the four-lane full load is recorded as well.
+     - the two-lane power ratios
+   * - V5
+     - The interface gave about 1,180 cycles as the hold of a waiting first tap, which is the period. The worst wait is about 670 cycles.
+     - low
+     - The interface gives about 670 cycles.
+     - ``test=workload`` on the two-lane build
+   * - V6
+     - The output and detector would fill an 18.5 um east column to 96%.
+     - low
+     - The plan puts them in the east column and the east ends of both strips.
+     - the two-lane placement run
+   * - V7
+     - The four-lane floorplan text gave a core of 153.1 um and derived strips from 244.5 x 152.8 um, while the fixed numbers give 245.27 x 153.29 um.
+     - low
+     - The plan uses the fixed numbers, 24.5 um columns and 34.6 um strips.
+     - the floorplan check in CI
+

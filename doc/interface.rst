@@ -128,6 +128,32 @@ The report of a valid session is one transfer, in the cycle where ``fp_valid`` a
 
 The two east channels are independent, and either may be accepted first.
 
+Two-lane build
+--------------
+
+The two-lane build (``rfc_lanes2``) has the same ports, pin sides, register map and data formats. A session gives it exactly the CIR and report that it gives the four-lane block. These differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four-lane block
+     - two-lane build
+   * - ``ID``
+     - 0x52460104
+     - 0x52460102
+   * - tap 0 of a fragment k >= 1 waits until
+     - the pass of fragment k-1 has started
+     - the last pass of fragment k-1 has started, the upper pass when the session uses antenna 2 or 3
+   * - sustained fragment period, four antennas
+     - about 642 cycles
+     - about 1,178 cycles
+   * - ``fp_valid`` after the final fragment's last tap
+     - at most 850 cycles
+     - at most 1,400 cycles
+
+A session that masks antennas 2 and 3 runs one pass per fragment and has the four-lane timing. ``cor_ready`` therefore stays low for longer between fragments when antenna 2 or 3 is used, and the correlator must hold a waiting first tap for up to about 670 cycles when fragments come back to back.
+
 Register port
 -------------
 

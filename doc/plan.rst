@@ -365,7 +365,138 @@ Synthesis of the first integrated RTL gave 61,102 cells at LANES = 4 (``runs/pla
 
 In the synthesis report by module of the current RTL, which no run record holds yet, each SRAM wrapper with its channel registers is about 430 cells of its unit. A two-lane build would drop two lanes (11,908 cells) and add the antenna selection in front of the lanes and a second pass in the sequencer, a few hundred cells, so we estimate it at about 49,000 cells.
 
-We keep LANES = 4. With fragments arriving back to back, two lanes must run two passes per fragment, so a two-antenna session keeps both lanes about as busy as a four-antenna one and the two-lane power target (at most 60% of four-lane power) could not be met, while the report margin shrinks. The locked ceiling of 100,000 cells holds either way. Only LANES = 4 is implemented in the RTL. The parameter still reaches the ID register, but elaboration stops with a fatal error for any other value, so a build under another lane count cannot report lanes that it does not have.
+The four-lane block is the main product. A two-lane build (``rfc_lanes2``) is the derivative that the specification allows, described below.
+
+Two-lane build
+--------------
+
+The two-lane build is the same RTL compiled with ``RFC_TWO_LANES`` defined, which names the top ``rfc_lanes2`` and sets LANES = 2. It keeps the ports, the register map, the four fragment-buffer SRAMs, the four accumulators with their SRAMs, the estimator, the detector and the output. Lanes 2 and 3 are left out, and each remaining lane serves two antennas in two passes over the fragment. The combined CIR and the report are bit for bit those of the four-lane block, because every antenna still gets the same interpolation, rounding, rotation and saturating sum. Only their timing changes. Any other LANES value stops elaboration with a fatal error.
+
+Passes
+~~~~~~
+
+The passes follow the word layout of the fragment buffer, where antennas 0 and 1 sit in the lower SRAM of a bank (FB0 or FB2) and antennas 2 and 3 in the upper one (FB1 or FB3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - SRAM read
+     - lane 0
+     - lane 1
+     - runs when
+   * - lower
+     - FB0 or FB2
+     - antenna 0 into ACC0
+     - antenna 1 into ACC1
+     - every fragment
+   * - upper
+     - FB1 or FB3
+     - antenna 2 into ACC2
+     - antenna 3 into ACC3
+     - antenna 2 or 3 is in the session mask
+
+Both passes use the fragment constants (m, p, coefficients, rotation) that the sequencer formed once for the fragment. The estimator is unchanged and runs before the lower pass, on antenna 0 and the ACC0 running sum. A lane takes part in a pass only while the antenna that it serves in that pass is in the mask, so a masked antenna's lane stays idle for that pass and its accumulator is neither read nor written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session mask
+     - passes
+     - lane 0
+     - lane 1
+   * - 0011 (antennas 0 and 1)
+     - lower
+     - antenna 0
+     - antenna 1
+   * - 0101 (antennas 0 and 2)
+     - lower, upper
+     - antenna 0, then 2
+     - stopped (antenna gate shut)
+   * - 1001 (antennas 0 and 3)
+     - lower, upper
+     - antenna 0, then idle
+     - idle, then antenna 3
+   * - 1111
+     - lower, upper
+     - antenna 0, then 2
+     - antenna 1, then 3
+
+Pass control
+~~~~~~~~~~~~
+
+``rfc_pass_control`` sits between the sequencer and the datapath. The sequencer launches the lower pass exactly as it launches the four-lane pass. The pass control keeps the launch's bank and first tap, and whether the fragment is the final one. When the session uses antenna 2 or 3, it hides the lower pass's ``wb_last`` from the sequencer and starts the upper pass in the next cycle: the same tap stream from the upper SRAM, with a new ``pass_start`` for the accumulators. The upper pass's ``wb_last`` then ends the fragment's work in the sequencer, which starts the next estimate or, after the final fragment, the output. The ``wb_last`` seen by the pass control is the OR of the four accumulators', because in the upper pass antenna 2 may be masked while antenna 3 is not.
+
+The pass flag ``upper`` resets to the lower pass, is set when the upper pass starts and returns to lower with the upper pass's ``wb_last``. It changes only between passes, when the lanes and accumulators hold no taps, so the lane inputs, lane enables and accumulator inputs are switched by it without a hazard. The fragment buffer takes its own copy of the flag with every stream start, and an estimator stream always starts with it low, so the estimator reads antenna 0 from the lower SRAM whatever pass came before.
+
+Detector stream
+~~~~~~~~~~~~~~~
+
+The detector needs all four antennas' final sums of a tap together, as in the four-lane block, but after a final upper pass ACC0 and ACC1 were written one pass earlier. During the final upper pass the pass control therefore reads ACC0 and ACC1 through their output read ports at the address of each pair that the upper pass completes, in the cycle of the pair's odd tap. The channel register returns the word three cycles later, which is the cycle in which ACC2 and ACC3 put the low tap of the same pair on the write-back stream, and holds it through the high tap. The read strobe comes from the OR of the two lanes' output valids, so it runs when only antenna 2 or only antenna 3 is in the session. The pass control raises the write-back valid for both taps. A masked antenna 1 is not read, because its accumulator is stopped, and the detector drops the stale word as it drops every masked antenna: its capture registers are gated by the mask and its magnitude is forced to zero. Neither SRAM port is busy then, since antennas 0 and 1 take no taps in the upper pass and the output starts only after it. The detector starts with the final pass, the upper one when it runs and the lower one otherwise. When antennas 2 and 3 are both masked the detector sees the four-lane stream of ACC0 and ACC1.
+
+Pacing and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingest of fragment k >= 1 waits until the last pass of fragment k-1 has started (the upper pass when the session uses antenna 2 or 3), instead of the only pass. The bank that fragment k+1 will overwrite is then read by no pass, and the report bound holds back to back. A pass keeps the accumulators busy for 536 cycles (Cycle budget), and the upper pass starts one cycle after the lower pass's ``wb_last``, so the two passes take 1,072 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - cycles
+     - limit
+   * - fragment period, back to back
+     - 1,072 for both passes, then 94 + 12 to the next lower pass
+     - 1,178
+     - 1,400
+   * - report, back to back, tap n
+     - lower pass at T + 131 as in the four-lane block, upper pass 536 later, report 43 + n after that
+     - T + 710 + n, 909 at tap 199 and 1,221 at tap 511
+     - 1,400
+   * - report, session of one fragment, no tap crossing
+     - four-lane 559, plus 536
+     - 1,095
+     - 1,400
+
+With antennas 2 and 3 masked the two-lane build runs one pass and its figures are the four-lane block's. The testbench measures the period and the report latency on the two-lane build and holds them to 1,400 cycles.
+
+Clock gating
+~~~~~~~~~~~~
+
+Lane 0 serves antenna 0, which is never masked, and runs on clk_core. Lane 1 runs on a clock from its own gate ``u_cg_lane1`` in the top, enabled by ``((cfg_mask[1] | cfg_mask[3]) & busy) | ~rst_n``, so it stops for a session that uses neither of its antennas and whenever the block is idle. Inside the lane every stage gate is enabled by the lane's ``enable``, which is the mask bit of the antenna that it serves in the current pass. The accumulators keep their antenna gates ``g_antenna[N].u_cg_antenna`` for N = 1 to 3 with the four-lane enable, and ACC1 to ACC3 keep their SRAM clocks below them. In the fragment buffer the two lane slices ``g_lane[L]`` are gated by the mask bit of the antenna that the slice carries in the current pass, and each SRAM of the bank is read only in its own pass. The estimator, detector and output are unchanged. At least 90% of the flops are gated, as in the four-lane block.
+
+Floorplan
+~~~~~~~~~
+
+The outline is derived as the four-lane one was, from the synthesized area at 54% starting utilization, counting standard cells and SRAMs, with a core about 1.6 times as wide as tall and 1.08 um to the die on every side. Release 1.2's synthesis has 19,997 um2, of which each lane (``rfc_lane`` with its interpolator and rotator) is 841 um2 and the eight SRAMs 11,236 um2. Without two lanes, and with about 60 um2 for the pass control and the lane selection, we expect about 18,370 um2, so a core of about 34,000 um2, about 233 x 146 um. The outline is fixed at the two-lane RTL freeze from its own synthesis and written as fixed numbers in the derivative's flow settings.
+
+The SRAM row of the four-lane block is 196.24 um long and 84 um tall (Floorplan), so it still fits a core of about 233 um by 146 um as one row in the same order and orientations, with west and east columns of about 18 um and north and south strips of about 31 um. Lane 0 is planned in the north strip and lane 1 in the south strip, each between its fragment-buffer channel and its accumulator channels, and the estimator in the south strip and the west column. The output and the detector (about 1,490 um2) would fill an 18.5 um east column to about 96%, so they are planned in that column and the east ends of both strips, about 55% in all. The pins stay on the four-lane sides, with clk_core and rst_core_n in the middle of the south edge. The west edge of about 148 um carries 171 pins, about 0.86 um apart.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+   * - setup at SS in ``func`` and ``shift``, hold at FF and SS
+     - at least 0
+   * - report after the final fragment's last tap, and sustained fragment period
+     - at most 1,400 cycles each
+   * - synthesized cells
+     - about 49,000, ceiling 98,000
+   * - static IR drop, SLVT share, gated flops
+     - as the four-lane block: 2%, 28%, 90%
+   * - idle standard-cell power
+     - at most 15% of the two-lane build's own full load
+   * - full load (both lanes, four antennas)
+     - at most 60% of the four-lane block's full load on the same workload case, each over its own workload window
+   * - a session of two antennas
+     - measured and recorded against the two-lane build's full load
+
+The idle target is held against the two-lane build's own full load, which is stricter than the specification's 15% of four-lane full load, and the idle figure is also recorded against the four-lane full load. The full-load ratio is the specification's two-active-lanes target read for a build of two lanes. Two lanes do the work of four in about twice the time, so per cycle they switch about as much as two lanes of the four-lane block at a lower duty, while the estimator, detector and output run once per 1,178 cycles instead of 642 and the clock tree is smaller. If c is the share of the four-lane full load that does not scale with work (leakage, the tree up to the gates that stay open while busy, ungated flops), the ratio is about c + 0.545 (1 - c), which meets 60% only for c up to about 12%. The four-lane idle run (8.1%) bounds c from below. If the measured ratio misses, the ACC1 to ACC3 antenna gates and ``u_cg_lane1`` can be opened only for their own pass, the follower reads and the output instead of all of ``busy``.
 
 Clocks, resets and modes
 ------------------------
@@ -544,7 +675,7 @@ On the release 1.2 layout the two-lane run takes 57.0% (57.04%) and the idle run
 Floorplan
 ---------
 
-The outline was derived at RTL freeze and is now written as fixed numbers in ``flow/config.mk`` (``DIE_AREA`` and ``CORE_AREA``), so that a later netlist cannot move the pins or the SRAM row. At freeze the core was sized for 54% starting utilization, counted as standard cells and SRAMs together, at 1.6 times as wide as tall and with a margin of 1.08 um to the die on every side. For the frozen netlist (run place_03 in ``runs/runs.csv``) the flow derived a core of 37,598 um2 from that rule, rounded to rows and sites, and reported an effective utilization of 54.1%. The fixed core is 245.3 x 153.1 um (1.08 to 246.348 um by 1.08 to 154.373 um) and the die 247.4 x 155.5 um, which is 38,463 um2 against the bounds of 38,400 to 38,500 um2 that the outline must keep. The floorplan check in CI fails if the settings or the database leave these numbers.
+The outline was derived at RTL freeze and is now written as fixed numbers in ``flow/config.mk`` (``DIE_AREA`` and ``CORE_AREA``), so that a later netlist cannot move the pins or the SRAM row. At freeze the core was sized for 54% starting utilization, counted as standard cells and SRAMs together, at 1.6 times as wide as tall and with a margin of 1.08 um to the die on every side. For the frozen netlist (run place_03 in ``runs/runs.csv``) the flow derived a core of 37,598 um2 from that rule, rounded to rows and sites, and reported an effective utilization of 54.1%. The fixed core is 245.27 x 153.29 um (1.08 to 246.348 um by 1.08 to 154.373 um) and the die 247.4 x 155.5 um, which is 38,463 um2 against the bounds of 38,400 to 38,500 um2 that the outline must keep. The floorplan check in CI fails if the settings or the database leave these numbers.
 
 .. list-table::
    :header-rows: 1
@@ -565,10 +696,10 @@ The outline was derived at RTL freeze and is now written as fixed numbers in ``f
      - 4 x (2 x 16.72 + 14.0) + 3 x 2.16 = 196.24 um
      - derived
    * - west column (ingest) and east column (output, detector)
-     - (244.5 - 196.24) / 2 = 24.1 um each
+     - (245.27 - 196.24) / 2 = 24.5 um each
      - derived
    * - north and south strips
-     - (152.8 - 84.0) / 2 = 34.4 um each, less or more by up to 1.08 um
+     - (153.29 - 84.0) / 2 = 34.6 um each, less or more by up to 1.08 um
      - derived
 
 ``flow/macros.tcl`` finds the eight SRAMs by their instance paths and places them west to east as FB0, FB2, FB1, FB3, ACC0, ACC1, ACC2 and ACC3. The left macro of each pair is mirrored (MY) and the right one is R0, so both pin edges face the channel between them, which is meant for the wrapper's address, write-data and read-data registers. The row is centred east to west. It is placed on the cell row nearest the middle whose height is also on the M4 track grid (both meet every 2.16 um), so that every SRAM pin sits on a track. This is why the two strips can differ by up to 2.16 um. We plan lanes 0 and 1 in the north strip and lanes 2 and 3 in the south strip, each from its fragment-buffer channel east to its accumulator channel, and the estimator in the south strip and the ingest column. The flow sets no regions, so this is where the placer is expected to put them, not a fence. The SRAM obstruction covers M1 to M4 only, so buses cross the row on M5 to M7. ``flow/taps.tcl`` adds a tap cell to every short row piece in the channels that the tap step left bare.
