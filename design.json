@@ -26,6 +26,7 @@
     "rtl/rfc_output.sv",
     "rtl/rfc_cfg_port.sv",
     "rtl/rfc_regs.sv",
+    "rtl/rfc_pass_control.sv",
     "rtl/rfc_top.sv"
   ],
   "inc": [],

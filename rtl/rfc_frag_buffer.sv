@@ -1,5 +1,7 @@
 // Fragment buffer: two banks of two SRAMs, the ingest write port and the tap stream to the lanes and estimator.
-module rfc_frag_buffer (
+module rfc_frag_buffer #(
+  parameter int LANES = 4
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_en,
@@ -16,6 +18,7 @@ module rfc_frag_buffer (
   input  logic               stream_start,
   input  logic               stream_bank,
   input  logic               stream_estimate,   // antenna 0 only
+  input  logic               stream_upper,      // two lanes: antennas 2 and 3 from the upper SRAM
   input  logic signed [10:0] stream_first_tap,
   input  logic [9:0]         stream_count,
   output logic               tap_valid,         // pass taps to the lanes
@@ -61,9 +64,27 @@ module rfc_frag_buffer (
   end
 
   // The upper SRAM of a bank is left idle while the estimator streams or antennas 2 and 3 are masked.
+  // With two lanes each SRAM of the bank is read only in its own pass.
   logic upper_active;
+  logic lower_active;
+  logic upper;
 
-  assign upper_active = ~estimate & (mask[2] | mask[3]);
+  if (LANES == 2) begin : g_two_lane_reads
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upper <= 1'b0;
+      end else if (stream_start) begin
+        upper <= stream_upper;
+      end
+    end
+
+    assign upper_active = ~estimate & upper;
+    assign lower_active = ~upper;
+  end else begin : g_four_lane_reads
+    assign upper        = 1'b0;
+    assign upper_active = ~estimate & (mask[2] | mask[3]);
+    assign lower_active = 1'b1;
+  end
 
   // SRAM PORTS
   logic [3:0]   ram_req;
@@ -75,7 +96,7 @@ module rfc_frag_buffer (
       logic write_here;
       logic read_here;
       write_here    = write_req & (write_bank == fb[1]) & (~fb[0] | write_upper);
-      read_here     = read_req & (bank == fb[1]) & (~fb[0] | upper_active);
+      read_here     = read_req & (bank == fb[1]) & (fb[0] ? upper_active : lower_active);
       ram_req[fb]   = write_here | read_here;
       ram_write[fb] = write_here;
     end
@@ -156,7 +177,7 @@ module rfc_frag_buffer (
 
   logic [31:0] tap_slice [4];
 
-  for (genvar a = 0; a < 4; a++) begin : g_antenna
+  for (genvar a = 0; a < (LANES == 4 ? 4 : 0); a++) begin : g_antenna
     logic [31:0] tap;
     logic [31:0] slice;
     logic        slice_enable;
@@ -177,6 +198,33 @@ module rfc_frag_buffer (
     end
 
     assign tap_slice[a] = slice;
+  end
+
+  // Lane L carries antenna L in the lower pass and antenna L+2 in the upper pass.
+  for (genvar lane = 0; lane < (LANES == 2 ? 2 : 0); lane++) begin : g_lane
+    logic [63:0] word;
+    logic [31:0] tap;
+    logic [31:0] slice;
+    logic        slice_enable;
+    logic        gclk_tap;
+
+    assign word         = upper ? antenna_word[lane + 2] : antenna_word[lane];
+    assign slice_enable = select_valid & (upper ? mask[lane + 2] : mask[lane]) & (~estimate | (lane == 0));
+    assign tap          = select_high ? word[63:32] : word[31:0];
+
+    rfc_clock_gate u_cg_tap (
+      .clk     (clk),
+      .en      (slice_enable | ~rst_n),
+      .test_en (test_en),
+      .gclk    (gclk_tap)
+    );
+
+    always_ff @(posedge gclk_tap) begin
+      slice <= select_zero ? 32'd0 : tap;
+    end
+
+    assign tap_slice[lane]     = slice;
+    assign tap_slice[lane + 2] = 32'd0;
   end
 
   assign tap_data = {tap_slice[3], tap_slice[2], tap_slice[1], tap_slice[0]};

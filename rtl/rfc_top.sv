@@ -1,6 +1,11 @@
 // Ranging fragment combiner: aligns CIR fragments, accumulates them and reports the first path.
+`ifdef RFC_TWO_LANES
+module rfc_lanes2 #(
+  parameter int LANES = 2
+`else
 module rfc_top #(
   parameter int LANES = 4
+`endif
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         clk_core,
@@ -42,10 +47,16 @@ module rfc_top #(
 );
 
   // LANE COUNT
-  // Only LANES = 4 is implemented, with one lane and one accumulator for each antenna, so
-  // elaboration stops on any other value instead of building four lanes under another ID.
-  if (LANES != 4) begin : g_lanes_unsupported
-    $fatal(1, "rfc_top: LANES = %0d is not implemented, only LANES = 4", LANES);
+  // The lanes are wired for four lanes, or for two with RFC_TWO_LANES defined, and elaboration
+  // stops on any other value instead of building one count under the ID of another.
+`ifdef RFC_TWO_LANES
+  localparam int WIRED_LANES = 2;
+`else
+  localparam int WIRED_LANES = 4;
+`endif
+
+  if (LANES != WIRED_LANES) begin : g_lanes_unsupported
+    $fatal(1, "LANES = %0d is not implemented: 4 is, and 2 with RFC_TWO_LANES defined", LANES);
   end
 
   // RESETS
@@ -267,6 +278,15 @@ module rfc_top #(
   logic               wb_last;
   logic               fp_start;
   logic               out_start;
+  logic               seq_pass_started;
+  logic               seq_stream_start;
+  logic               seq_stream_bank;
+  logic               seq_stream_estimate;
+  logic signed [10:0] seq_stream_first_tap;
+  logic [9:0]         seq_stream_count;
+  logic               seq_acc_pass_start;
+  logic               seq_wb_last;
+  logic               seq_fp_start;
   logic               seq_idle;
   logic               fp_pending;
   logic               out_pending;
@@ -282,7 +302,7 @@ module rfc_top #(
     .frag_phase        (frag_phase),
     .frag_drift        (frag_drift),
     .frag_final        (frag_final),
-    .pass_started      (pass_started),
+    .pass_started      (seq_pass_started),
     .est_start         (est_start),
     .est_scale_shift   (est_scale_shift),
     .est_done          (est_done),
@@ -290,19 +310,19 @@ module rfc_top #(
     .est_magnitude     (est_magnitude),
     .est_delta         (est_delta),
     .est_fit_limit     (est_fit_limit),
-    .stream_start      (stream_start),
-    .stream_bank       (stream_bank),
-    .stream_estimate   (stream_estimate),
-    .stream_first_tap  (stream_first_tap),
-    .stream_count      (stream_count),
+    .stream_start      (seq_stream_start),
+    .stream_bank       (seq_stream_bank),
+    .stream_estimate   (seq_stream_estimate),
+    .stream_first_tap  (seq_stream_first_tap),
+    .stream_count      (seq_stream_count),
     .s_start           (s_start),
     .lane_coef         (lane_coef),
     .lane_quad         (lane_quad),
     .lane_dir          (lane_dir),
-    .acc_pass_start    (acc_pass_start),
+    .acc_pass_start    (seq_acc_pass_start),
     .acc_first_frag    (acc_first_frag),
-    .wb_last           (wb_last),
-    .fp_start          (fp_start),
+    .wb_last           (seq_wb_last),
+    .fp_start          (seq_fp_start),
     .out_start         (out_start),
     .idle              (seq_idle),
     .set_fit_limit     (set_fit_limit),
@@ -320,8 +340,11 @@ module rfc_top #(
   logic         tap_first;
   logic         x_valid;
   logic [127:0] tap_data;
+  logic         stream_upper;
 
-  rfc_frag_buffer u_fb (
+  rfc_frag_buffer #(
+    .LANES (LANES)
+  ) u_fb (
     .clk              (clk_core),
     .rst_n            (rst_n),
     .test_en          (scan_en),
@@ -334,6 +357,7 @@ module rfc_top #(
     .stream_start     (stream_start),
     .stream_bank      (stream_bank),
     .stream_estimate  (stream_estimate),
+    .stream_upper     (stream_upper),
     .stream_first_tap (stream_first_tap),
     .stream_count     (stream_count),
     .tap_valid        (tap_valid),
@@ -366,6 +390,236 @@ module rfc_top #(
   );
 
   // LANES AND ACCUMULATORS
+`ifdef RFC_TWO_LANES
+  // Lane L serves antenna L in the lower pass and antenna L+2 in the upper pass.
+  logic [1:0]   lane_valid;
+  logic [17:0]  lane_i [2];
+  logic [17:0]  lane_q [2];
+  logic [1:0]   lane_enable;
+  logic [3:0]   acc_wb_valid;
+  logic [3:0]   acc_wb_last;
+  logic [255:0] acc_wb_tap;
+  logic         wb_valid;
+  logic [255:0] wb_tap;
+  logic         out_req;
+  logic [7:0]   out_addr;
+  logic         acc_rvalid;
+  logic [511:0] acc_rdata;
+  logic         upper_pass;
+  logic         follow_req;
+  logic [7:0]   follow_addr;
+  logic         follow_valid;
+  logic         follow_high;
+  logic         acc_read_req;
+  logic [7:0]   acc_read_addr;
+
+  // PASSES
+  rfc_pass_control u_pass (
+    .clk                  (clk_core),
+    .rst_n                (rst_n),
+    .test_en              (scan_en),
+    .cfg_mask             (cfg_mask),
+    .seq_stream_start     (seq_stream_start),
+    .seq_stream_bank      (seq_stream_bank),
+    .seq_stream_estimate  (seq_stream_estimate),
+    .seq_stream_first_tap (seq_stream_first_tap),
+    .seq_stream_count     (seq_stream_count),
+    .seq_pass_start       (seq_acc_pass_start),
+    .seq_fp_start         (seq_fp_start),
+    .seq_wb_last          (seq_wb_last),
+    .stream_start         (stream_start),
+    .stream_bank          (stream_bank),
+    .stream_estimate      (stream_estimate),
+    .stream_upper         (stream_upper),
+    .stream_first_tap     (stream_first_tap),
+    .stream_count         (stream_count),
+    .acc_pass_start       (acc_pass_start),
+    .fp_start             (fp_start),
+    .pass_started         (pass_started),
+    .upper                (upper_pass),
+    .acc_wb_last          (acc_wb_last),
+    .lane_valid           (lane_valid),
+    .follow_req           (follow_req),
+    .follow_addr          (follow_addr),
+    .follow_valid         (follow_valid),
+    .follow_high          (follow_high)
+  );
+
+  // LANE AND ANTENNA CLOCKS
+  // Lane 1 runs while the session uses antenna 1 or 3. Accumulators 1 to 3 keep the gates of
+  // their antennas.
+  logic [3:1] clk_antenna;
+  logic       clk_lane1;
+
+  for (genvar a = 1; a < 4; a++) begin : g_antenna
+    rfc_clock_gate u_cg_antenna (
+      .clk     (clk_core),
+      .en      ((cfg_mask[a] & busy) | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (clk_antenna[a])
+    );
+  end
+
+  rfc_clock_gate u_cg_lane1 (
+    .clk     (clk_core),
+    .en      (((cfg_mask[1] | cfg_mask[3]) & busy) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (clk_lane1)
+  );
+
+  // LANES
+  assign lane_enable[0] = upper_pass ? cfg_mask[2] : cfg_mask[0];
+  assign lane_enable[1] = upper_pass ? cfg_mask[3] : cfg_mask[1];
+
+  rfc_lane u_lane0 (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .test_en   (scan_en),
+    .enable    (lane_enable[0]),
+    .coef      (lane_coef),
+    .rot_quad  (lane_quad),
+    .rot_dir   (lane_dir),
+    .in_valid  (tap_valid),
+    .in_first  (tap_first),
+    .in_tap    (tap_data[31:0]),
+    .out_valid (lane_valid[0]),
+    .out_i     (lane_i[0]),
+    .out_q     (lane_q[0])
+  );
+
+  rfc_lane u_lane1 (
+    .clk       (clk_lane1),
+    .rst_n     (rst_n),
+    .test_en   (scan_en),
+    .enable    (lane_enable[1]),
+    .coef      (lane_coef),
+    .rot_quad  (lane_quad),
+    .rot_dir   (lane_dir),
+    .in_valid  (tap_valid),
+    .in_first  (tap_first),
+    .in_tap    (tap_data[63:32]),
+    .out_valid (lane_valid[1]),
+    .out_i     (lane_i[1]),
+    .out_q     (lane_q[1])
+  );
+
+  // ACCUMULATORS
+  // ACC0 and ACC1 are read by the pass control during a final upper pass, and by the output
+  // afterwards, so their read port takes either request.
+  assign acc_read_req  = out_req | follow_req;
+  assign acc_read_addr = follow_req ? follow_addr : out_addr;
+
+  rfc_accum #(
+    .ESTIMATE (1'b1)
+  ) u_acc0 (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_en     (scan_en),
+    .enable      (cfg_mask[0]),
+    .pass_start  (acc_pass_start),
+    .first_frag  (acc_first_frag),
+    .in_valid    (lane_valid[0] & ~upper_pass),
+    .in_i        (lane_i[0]),
+    .in_q        (lane_q[0]),
+    .wb_valid    (acc_wb_valid[0]),
+    .wb_last     (acc_wb_last[0]),
+    .wb_i        (acc_wb_tap[31:0]),
+    .wb_q        (acc_wb_tap[63:32]),
+    .s_start     (s_start),
+    .s_first_tap (cfg_est_window),
+    .s_valid     (s_valid),
+    .s_i         (s_i),
+    .s_q         (s_q),
+    .out_req     (acc_read_req),
+    .out_addr    (acc_read_addr),
+    .out_rvalid  (acc_rvalid),
+    .out_rdata   (acc_rdata[127:0])
+  );
+
+  rfc_accum u_acc1 (
+    .clk         (clk_antenna[1]),
+    .rst_n       (rst_n),
+    .test_en     (scan_en),
+    .enable      (cfg_mask[1]),
+    .pass_start  (acc_pass_start),
+    .first_frag  (acc_first_frag),
+    .in_valid    (lane_valid[1] & ~upper_pass),
+    .in_i        (lane_i[1]),
+    .in_q        (lane_q[1]),
+    .wb_valid    (acc_wb_valid[1]),
+    .wb_last     (acc_wb_last[1]),
+    .wb_i        (acc_wb_tap[95:64]),
+    .wb_q        (acc_wb_tap[127:96]),
+    .s_start     (1'b0),
+    .s_first_tap (9'd0),
+    .s_valid     (),
+    .s_i         (),
+    .s_q         (),
+    .out_req     (acc_read_req),
+    .out_addr    (acc_read_addr),
+    .out_rvalid  (),
+    .out_rdata   (acc_rdata[255:128])
+  );
+
+  rfc_accum u_acc2 (
+    .clk         (clk_antenna[2]),
+    .rst_n       (rst_n),
+    .test_en     (scan_en),
+    .enable      (cfg_mask[2]),
+    .pass_start  (acc_pass_start),
+    .first_frag  (acc_first_frag),
+    .in_valid    (lane_valid[0] & upper_pass),
+    .in_i        (lane_i[0]),
+    .in_q        (lane_q[0]),
+    .wb_valid    (acc_wb_valid[2]),
+    .wb_last     (acc_wb_last[2]),
+    .wb_i        (acc_wb_tap[159:128]),
+    .wb_q        (acc_wb_tap[191:160]),
+    .s_start     (1'b0),
+    .s_first_tap (9'd0),
+    .s_valid     (),
+    .s_i         (),
+    .s_q         (),
+    .out_req     (out_req),
+    .out_addr    (out_addr),
+    .out_rvalid  (),
+    .out_rdata   (acc_rdata[383:256])
+  );
+
+  rfc_accum u_acc3 (
+    .clk         (clk_antenna[3]),
+    .rst_n       (rst_n),
+    .test_en     (scan_en),
+    .enable      (cfg_mask[3]),
+    .pass_start  (acc_pass_start),
+    .first_frag  (acc_first_frag),
+    .in_valid    (lane_valid[1] & upper_pass),
+    .in_i        (lane_i[1]),
+    .in_q        (lane_q[1]),
+    .wb_valid    (acc_wb_valid[3]),
+    .wb_last     (acc_wb_last[3]),
+    .wb_i        (acc_wb_tap[223:192]),
+    .wb_q        (acc_wb_tap[255:224]),
+    .s_start     (1'b0),
+    .s_first_tap (9'd0),
+    .s_valid     (),
+    .s_i         (),
+    .s_q         (),
+    .out_req     (out_req),
+    .out_addr    (out_addr),
+    .out_rvalid  (),
+    .out_rdata   (acc_rdata[511:384])
+  );
+
+  // WRITE-BACK STREAM
+  // In a final upper pass antennas 0 and 1 come from the follower reads, the low tap of the
+  // pair first.
+  assign wb_valid = acc_wb_valid[0] | follow_valid;
+
+  assign wb_tap[63:0]    = follow_valid ? (follow_high ? acc_rdata[127:64] : acc_rdata[63:0]) : acc_wb_tap[63:0];
+  assign wb_tap[127:64]  = follow_valid ? (follow_high ? acc_rdata[255:192] : acc_rdata[191:128]) : acc_wb_tap[127:64];
+  assign wb_tap[255:128] = acc_wb_tap[255:128];
+`else
   logic [3:0]   lane_valid;
   logic [17:0]  lane_i [4];
   logic [17:0]  lane_q [4];
@@ -558,6 +812,19 @@ module rfc_top #(
     .out_rvalid  (),
     .out_rdata   (acc_rdata[511:384])
   );
+
+  // PASSES
+  assign stream_start     = seq_stream_start;
+  assign stream_bank      = seq_stream_bank;
+  assign stream_estimate  = seq_stream_estimate;
+  assign stream_upper     = 1'b0;
+  assign stream_first_tap = seq_stream_first_tap;
+  assign stream_count     = seq_stream_count;
+  assign acc_pass_start   = seq_acc_pass_start;
+  assign fp_start         = seq_fp_start;
+  assign pass_started     = seq_pass_started;
+  assign seq_wb_last      = wb_last;
+`endif
 
   // FIRST-PATH DETECTOR
   rfc_fp_detect u_fp (
