@@ -18,7 +18,11 @@ read_liberty $lib_dir/fakeram_256x128.lib
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHLx* DLLx*}
 
 # DESIGN
-read_rtl -top $top {*}$rtl_files
+set defines {}
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : {}}] {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$rtl_files
 set_keep_hierarchy -all -across
 set_flatten_separator .
 set_register_policy keep
@@ -44,4 +48,4 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record $out_dir/registers.tsv
-write_netlist -flat -paths $out_dir/rfc_top.v
+write_netlist -flat -paths $out_dir/$top.v
