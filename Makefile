@@ -1,13 +1,43 @@
+# LEVELS
+# rfc is the four-lane block, rfc_lanes2 the two-lane build of the same RTL. Every target
+# works on LEVEL, and signoff, views and views-check on both.
+LEVELS := rfc rfc_lanes2
+LEVEL  ?= rfc
+
+# The outline of each level is fixed in its flow settings; the floorplan check holds the
+# settings and the database to these numbers and the die area to its bounds.
+ifeq ($(LEVEL),rfc)
+TOP             := rfc_top
+DESIGN_JSON     := design.json
+FLOW_CONFIG     := flow/config.mk
+LEVEL_SUFFIX    :=
+RTL_DEFINES     :=
+FIXED_DIE       := 0 0 247.428 155.453
+FIXED_CORE      := 1.08 1.08 246.348 154.373
+DIE_AREA_BOUNDS := 38400 38500
+else ifeq ($(LEVEL),rfc_lanes2)
+TOP             := rfc_lanes2
+DESIGN_JSON     := design_lanes2.json
+FLOW_CONFIG     := flow/lanes2.mk
+LEVEL_SUFFIX    := _lanes2
+RTL_DEFINES     := RFC_TWO_LANES=1
+FIXED_DIE       := 0 0 236.882 148.861
+FIXED_CORE      := 1.08 1.08 235.764 147.690
+DIE_AREA_BOUNDS := 35200 35300
+else
+$(error LEVEL must be one of $(LEVELS))
+endif
+
 BUILD_DIR    := build/flow
 NUM_CORES    ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-RTL_FILES    ?= $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
+RTL_FILES    ?= $(shell python3 -c "import json; print(*json.load(open('$(DESIGN_JSON)'))['files'])")
 SYNTH_SDC    := constraints/rfc_func.sdc
 FLOW_SDC     := constraints/rfc_flow.sdc
 
 WORK_HOME    := $(abspath $(BUILD_DIR)/orfs)
 FLOW_VARIANT ?= base
-RESULTS      := $(WORK_HOME)/results/asap7/rfc/$(FLOW_VARIANT)
+RESULTS      := $(WORK_HOME)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
 EQ_STAGE     ?= 3_3_place_gp
 EQ_NETLIST   := $(RESULTS)/$(EQ_STAGE).v
 
@@ -16,7 +46,7 @@ include tests/unit.mk
 include scripts/checks.mk
 
 # LAYOUT
-FLOW_HOOKS := flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
+FLOW_HOOKS := flow/common.mk $(FLOW_CONFIG) flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
   flow/pdn.tcl flow/layer_rc.tcl flow/scan_stitch.tcl $(wildcard constraints/*.sdc)
 CTS_HOOKS  := flow/cts_pre.tcl flow/cts.tcl flow/scan_restitch.tcl
 
@@ -24,7 +54,7 @@ CTS_HOOKS  := flow/cts_pre.tcl flow/cts.tcl flow/scan_restitch.tcl
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DHLx* DLLx*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   DONT_USE_CELLS="$(DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -36,7 +66,7 @@ synth: $(SYNTH_NETLIST)
 
 # A new netlist or constraint starts the layout again from its first step.
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
-	rm -rf $(RESULTS) $(foreach dir,logs reports objects,$(WORK_HOME)/$(dir)/asap7/rfc/$(FLOW_VARIANT))
+	rm -rf $(RESULTS) $(foreach dir,logs reports objects,$(WORK_HOME)/$(dir)/asap7/$(LEVEL)/$(FLOW_VARIANT))
 	mkdir -p $(RESULTS)
 	cp $< $@
 
@@ -84,7 +114,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # ECO
 # Local fixes on the final database, in a variant of its own whose final report and GDS
 # are made as for the base.
-ECO_RESULTS := $(WORK_HOME)/results/asap7/rfc/eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/$(LEVEL)/eco
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
@@ -137,17 +167,24 @@ picture: $(RESULTS)/6_final.def
 include flow/views.mk
 
 # SIGN-OFF
-# The layout is built to GDS with its ECO stage, then signed off, followed by the project's
+# Each level is built to GDS with its ECO stage, then signed off, followed by the project's
 # own checks on the same layout. A failing sign-off still runs them, and the target fails
-# if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# if any fails. The four-lane level goes first, since the two-lane power ratio reads its
+# full load. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 14
+SIGNOFF_TOML := signoff/$(LEVEL).toml
 
-.PHONY: signoff
-signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
+.PHONY: signoff level-signoff
+signoff:
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level level-signoff || status=1; done; \
+	exit $$status
+
+level-signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/rfc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/rfc.log 2>&1 || status=1; \
-	cat build/signoff/rfc.log; \
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/$(LEVEL).log 2>&1 || status=1; \
+	cat build/signoff/$(LEVEL).log; \
 	if grep -q '^own-checks:' scripts/checks.mk 2>/dev/null; then \
 	  $(MAKE) own-checks || status=1; \
 	else \
@@ -168,25 +205,42 @@ $(RESULTS)/%.v: $(RESULTS)/%.odb
 
 EARLY_DEF ?= $(RESULTS)/3_3_place_gp.def
 early: $(EARLY_DEF)
-	signoff run signoff/rfc.toml --early $(EARLY_DEF) --out $(BUILD_DIR)/early -j $(NUM_CORES)
+	signoff run $(SIGNOFF_TOML) --early $(EARLY_DEF) --out $(BUILD_DIR)/early$(LEVEL_SUFFIX) -j $(NUM_CORES)
 
 PLACED ?= $(RESULTS)/3_6_place_repair_timing.odb
 check-floorplan: $(PLACED)
-	env DB=$(PLACED) CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl
+	env DB=$(PLACED) CONFIG="$(FLOW_CONFIG) flow/common.mk" FIXED_DIE="$(FIXED_DIE)" FIXED_CORE="$(FIXED_CORE)" \
+	  DIE_AREA_BOUNDS="$(DIE_AREA_BOUNDS)" $(PNR) scripts/check_floorplan.tcl
 
 clean-layout:
 	rm -rf $(WORK_HOME)
 
 # CONTINUOUS INTEGRATION
-# The model, the unit benches, the sign-off's function checks, then the layout through global
-# placement with its constraint, equivalence, early sign-off and floorplan checks.
-.PHONY: ci model-tests
+# The model and the unit benches, then for each level the sign-off's function checks and the
+# layout through global placement with its constraint, equivalence, early sign-off and
+# floorplan checks. The two levels run side by side, each logged to build/ci_LEVEL.log.
+.PHONY: ci level-ci ci-levels model-tests
 
 model-tests:
 	RFC_MODEL=model/rfc_model.py python3 -m pytest -q -p no:cacheprovider tests/model tests/gain
 
 ci: model-tests unit
-	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(NUM_CORES)
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 ci-levels || status=1; \
+	for level in $(LEVELS); do echo "== $$level"; cat build/ci_$$level.log; done; \
+	exit $$status
+
+ci-levels: $(addprefix ci-level-,$(LEVELS))
+
+CI_CORES ?= 7
+
+ci-level-%:
+	$(MAKE) --no-print-directory -j 1 LEVEL=$* NUM_CORES=$(CI_CORES) level-ci > build/ci_$*.log 2>&1 || \
+	  { echo "FAIL ci of level $*"; tail -40 build/ci_$*.log; exit 1; }
+
+level-ci:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out build/signoff/ci$(LEVEL_SUFFIX) -j $(NUM_CORES)
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -11,13 +11,15 @@ proc check {condition text} {
 
 # FLOW SETTINGS
 set settings {}
-set config [open $::env(CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file $::env(CONFIG) {
+  set config [open $file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} {
@@ -26,8 +28,9 @@ proc setting {name} {
   dict get $settings $name
 }
 # The outline fixed at RTL freeze, as numbers in the settings
-set fixed_die {0 0 247.428 155.453}
-set fixed_core {1.08 1.08 246.348 154.373}
+set fixed_die $::env(FIXED_DIE)
+set fixed_core $::env(FIXED_CORE)
+lassign $::env(DIE_AREA_BOUNDS) die_area_min die_area_max
 check {[setting CORE_UTILIZATION] eq "" && [setting CORE_ASPECT_RATIO] eq ""} \
   "outline is not derived from a utilization ([setting CORE_UTILIZATION], [setting CORE_ASPECT_RATIO])"
 check {[setting DIE_AREA] eq $fixed_die} "die is set to $fixed_die ([setting DIE_AREA])"
@@ -48,7 +51,8 @@ set die [$block getDieArea]
 set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [um $value] }]
 check {$die_box eq [lmap value $fixed_die { format %.3f $value }]} "database die is $die_box"
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-check {$die_area >= 38400 && $die_area <= 38500} [format "die area %.0f um2 lies within 38,400 to 38,500 um2" $die_area]
+check {$die_area >= $die_area_min && $die_area <= $die_area_max} \
+  [format "die area %.0f um2 lies within %.0f to %.0f um2" $die_area $die_area_min $die_area_max]
 set core [$block getCoreArea]
 set aspect [expr {[$core dx] / double([$core dy])}]
 check {abs($aspect - 1.6) < 0.02} [format "core is %.1f x %.1f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
