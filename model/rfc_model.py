@@ -312,6 +312,18 @@ def lane_pass(taps, m, p, quad, dirs):
     return np.stack([x_out, y_out], axis=1)
 
 
+def lane_passes(lanes, mask):
+    """The antennas of each pass over a fragment. Two lanes take antennas 0 and 1 in the lower
+    pass and 2 and 3 in the upper one, which runs only when the mask uses one of them."""
+    used = [a for a in range(ANTENNAS) if (mask >> a) & 1]
+    if lanes == 4:
+        return [used]
+    if lanes == 2:
+        upper = [a for a in used if a >= 2]
+        return [[a for a in used if a < 2]] + ([upper] if upper else [])
+    raise ValueError(f"LANES = {lanes} is not implemented")
+
+
 # REGISTERS
 
 class Registers:
@@ -451,15 +463,15 @@ class Block:
         quad, dirs = rotation_directions(theta)
         info.update({"theta": theta, "delay": delay, "m": m, "p": p, "quad": quad, "dirs": dirs})
 
-        # lanes and accumulators
-        for a in range(ANTENNAS):
-            if not (config["mask"] >> a) & 1:
-                continue
-            rotated = lane_pass(fragment.taps[:, a], m, p, quad, dirs)
-            if k == 0:
-                self.acc[:, a] = rotated
-            else:
-                self.acc[:, a] = saturate(self.acc[:, a] + rotated, 32)
+        # lanes and accumulators, pass by pass
+        info["passes"] = lane_passes(self.registers.lanes, config["mask"])
+        for antennas in info["passes"]:
+            for a in antennas:
+                rotated = lane_pass(fragment.taps[:, a], m, p, quad, dirs)
+                if k == 0:
+                    self.acc[:, a] = rotated
+                else:
+                    self.acc[:, a] = saturate(self.acc[:, a] + rotated, 32)
         self.debug.append(info)
 
     def _finish(self):

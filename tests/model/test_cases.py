@@ -48,6 +48,32 @@ def test_case_replays_through_the_model(case):
     assert block.last_fp == parsed["last_fp"]
 
 
+def test_case_is_the_same_for_two_lanes(case):
+    _, path, _ = case
+    parsed = read_case(path)
+    four = rm.run_session(rm.Registers(parsed["writes"], lanes=4), parsed["fragments"])
+    two = rm.run_session(rm.Registers(parsed["writes"], lanes=2), parsed["fragments"])
+    for ours, theirs in zip(two[0], four[0]):
+        assert rm.cir_words(ours["cir"]) == rm.cir_words(theirs["cir"])
+        assert ours["report"] == theirs["report"]
+    assert len(two[0]) == len(four[0])
+    assert (two[1].status_word(), two[1].last_residual, two[1].last_magnitude, two[1].last_fp) == \
+        (four[1].status_word(), four[1].last_residual, four[1].last_magnitude, four[1].last_fp)
+    assert two[1].registers.read(rm.ID) == 0x52460102
+    assert four[1].registers.read(rm.ID) == 0x52460104
+    assert all(len(info.get("passes", [])) <= 2 for info in two[1].debug)
+
+
+def test_two_lane_passes():
+    assert rm.lane_passes(2, 0b1111) == [[0, 1], [2, 3]]
+    assert rm.lane_passes(2, 0b0011) == [[0, 1]]
+    assert rm.lane_passes(2, 0b0101) == [[0], [2]]
+    assert rm.lane_passes(2, 0b1001) == [[0], [3]]
+    assert rm.lane_passes(4, 0b1011) == [[0, 1, 3]]
+    with pytest.raises(ValueError):
+        rm.lane_passes(3, 0b1111)
+
+
 def test_every_case_file_is_known():
     names = {name[:-4] for name in os.listdir(CASE_FOLDER) if name.endswith(".hex")}
     assert names == set(gen_cases.CASES)
