@@ -47,7 +47,7 @@ include scripts/checks.mk
 
 # LAYOUT
 FLOW_HOOKS := flow/common.mk $(FLOW_CONFIG) flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
-  flow/pdn.tcl flow/layer_rc.tcl flow/scan_stitch.tcl $(wildcard constraints/*.sdc)
+  flow/pdn.tcl flow/layer_rc.tcl flow/scan_stitch.tcl flow/port_buffers.tcl $(wildcard constraints/*.sdc)
 CTS_HOOKS  := flow/cts_pre.tcl flow/cts.tcl flow/scan_restitch.tcl
 
 # Flops without a scan twin, negative-edge flops and latches stay out of repair too.
@@ -159,10 +159,10 @@ ir: $(RESULTS)/3_6_place_repair_timing.odb
 # PICTURE
 # The routed layout without the supply straps, reduced to 64 colours for the README.
 .PHONY: picture
-picture: $(RESULTS)/6_final.def
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PNG=$(BUILD_DIR)/layout.png \
-	  openroad -exit -no_splash -threads $(NUM_CORES) flow/picture.tcl > $(BUILD_DIR)/layout.log 2>&1
-	convert $(BUILD_DIR)/layout.png -colors 64 doc/layout.png
+picture: $(ECO_RESULTS)/6_final.def
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PNG=$(BUILD_DIR)/layout$(LEVEL_SUFFIX).png \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/picture.tcl > $(BUILD_DIR)/layout$(LEVEL_SUFFIX).log 2>&1
+	convert $(BUILD_DIR)/layout$(LEVEL_SUFFIX).png -colors 64 doc/layout$(LEVEL_SUFFIX).png
 
 include flow/views.mk
 
