@@ -101,4 +101,4 @@ needs = ["build/flow/orfs/results/asap7/rfc/eco/6_final.def"]
 top = "rfc_gating_tb"
 files = ["tb/rfc_tb.sv", "tb/rfc_gating_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=two_lane"]
+plusargs = ["+test=two_lane", "+test=mask_change"]

@@ -111,4 +111,4 @@ fails = "bench"
 top = "rfc_gating_tb"
 files = ["tb/rfc_tb.sv", "tb/rfc_gating_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=two_lane"]
+plusargs = ["+test=two_lane", "+test=mask_change"]

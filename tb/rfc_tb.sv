@@ -79,7 +79,11 @@ module rfc_tb;
   logic [31:0]  cfg_wdata = '0;
   logic [31:0]  cfg_rdata;
 
+`ifdef RFC_TWO_LANES
+  rfc_lanes2 dut (
+`else
   rfc_top dut (
+`endif
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .clk_cfg    (clk_cfg),
@@ -119,6 +123,12 @@ module rfc_tb;
   longint core_cycle = 0;
   longint watchdog_cycles = 400000;
   int    lanes = 4;
+
+  // A limit that spans fragment periods is given for four lanes. Each lane below four runs a further
+  // pass per fragment, which nearly doubles the period of the two-lane build.
+  function automatic longint paced(longint cycles);
+    return cycles * 4 / lanes;
+  endfunction
 
   function automatic void finish_bench();
     if (error_count == 0) begin
@@ -201,6 +211,7 @@ module rfc_tb;
   logic [31:0] case_residual [CASE_LIMIT];
   logic [31:0] case_magnitude[CASE_LIMIT];
   logic [31:0] case_last_fp  [CASE_LIMIT];
+  logic [3:0]  case_mask     [CASE_LIMIT];
 
   int fragment_top = 0;
   logic [7:0]  fragment_number [FRAGMENT_LIMIT];
@@ -210,6 +221,7 @@ module rfc_tb;
 
   int output_top = 0;
   int output_base [OUTPUT_LIMIT];
+  logic [3:0] output_mask [OUTPUT_LIMIT];
 
   task automatic load_case(input string name, output int id);
     string path;
@@ -237,6 +249,12 @@ module rfc_tb;
 
     case_register_count[id] = words[index];
     case_register_index[id] = index + 1;
+    case_mask[id] = 4'hF;
+    for (int r = 0; r < case_register_count[id]; r++) begin
+      if (words[index + 1 + 2 * r][5:0] == REG_LANE_MASK) begin
+        case_mask[id] = register_written(REG_LANE_MASK, 32'hF, words[index + 2 + 2 * r])[3:0];
+      end
+    end
     index += 1 + 2 * words[index];
 
     count = words[index];
@@ -267,6 +285,7 @@ module rfc_tb;
     case_output_count[id] = count;
     for (int o = 0; o < count; o++) begin
       output_base[output_top] = index;
+      output_mask[output_top] = case_mask[id];
       output_top++;
       index += 4 * TAPS + 1;
     end
@@ -423,6 +442,7 @@ module rfc_tb;
 
   task automatic wait_cor_done(longint limit);
     longint start;
+    limit = paced(limit);
     start = core_cycle;
     while (cor_jobs_done < cor_jobs_pushed) begin
       @(posedge clk_core);
@@ -581,6 +601,11 @@ module rfc_tb;
 
   // Wait for busy to clear, then compare the four words that the model gives for the end of a case.
   task automatic check_final(int id, logic [31:0] extra_status);
+    check_end(id, extra_status, case_last_fp[id]);
+  endtask
+
+  // The same with the last report given, for a session whose report the model does not give.
+  task automatic check_end(int id, logic [31:0] extra_status, logic [31:0] last_fp);
     logic [31:0] status;
     longint start;
     start = core_cycle;
@@ -594,7 +619,7 @@ module rfc_tb;
     end
     reg_expect(REG_LAST_RESIDUAL, case_residual[id], {case_name[id], ": LAST_RESIDUAL"});
     reg_expect(REG_LAST_MAGNITUDE, case_magnitude[id], {case_name[id], ": LAST_MAGNITUDE"});
-    reg_expect(REG_LAST_FP, case_last_fp[id], {case_name[id], ": LAST_FP"});
+    reg_expect(REG_LAST_FP, last_fp, {case_name[id], ": LAST_FP"});
   endtask
 
   // SESSION MODEL AND MONITORS
@@ -614,6 +639,8 @@ module rfc_tb;
   logic        completion_reported [COMPLETION_LIMIT];
   logic [31:0] completion_detected [COMPLETION_LIMIT];
   logic [31:0] completion_report [COMPLETION_LIMIT];
+  logic        completion_narrowed [COMPLETION_LIMIT];
+  logic [31:0] completion_expected [COMPLETION_LIMIT];
 
   logic        fragment_open = 1'b0;
   int          fragment_beats = 0;
@@ -629,6 +656,7 @@ module rfc_tb;
   logic [31:0] session_search = 32'h01FF_0000;
   logic [31:0] session_factor = 32'h40;
   longint      session_start_cycle [256];
+  int          waiting_zero_count = 0;    // fragment 0 accepted with outputs of the session before pending
   logic [31:0] predicted_status = '0;
   longint      last_tap_cycle = 0;
   realtime     first_tap_ns = 0;
@@ -662,8 +690,8 @@ module rfc_tb;
                      real'(report[8:0]) - real'(report[23:16]) / 256.0, report[8:0], report[23:16]);
   endfunction
 
-  // First path from the streamed CIR, by the detector rule of the plan.
-  function automatic logic [31:0] detect_first_path(int c);
+  // First path from the tap magnitudes of a CIR, by the detector rule of the plan.
+  function automatic logic [31:0] detect_first_path(int c, int magnitude [TAPS]);
     longint sum;
     longint threshold;
     longint level;
@@ -680,7 +708,7 @@ module rfc_tb;
     search_end = completion_search[c][24:16];
     sum = 0;
     for (int n = noise_start; n < noise_start + (1 << noise_log2) && n < TAPS; n++) begin
-      sum += cir_magnitude[n];
+      sum += magnitude[n];
     end
     threshold = (sum * longint'(completion_factor[c][11:0])) >>> noise_log2;
     first = search_start;
@@ -688,9 +716,9 @@ module rfc_tb;
       first = noise_start + (1 << noise_log2);
     end
     for (int n = first; n <= search_end && n < TAPS; n++) begin
-      level = 16 * longint'(cir_magnitude[n]);
+      level = 16 * longint'(magnitude[n]);
       if (level > threshold) begin
-        below = (n == 0) ? 0 : 16 * longint'(cir_magnitude[n - 1]);
+        below = (n == 0) ? 0 : 16 * longint'(magnitude[n - 1]);
         if (n == 0 || below > threshold) begin
           frac = 0;
         end else begin
@@ -716,6 +744,50 @@ module rfc_tb;
     return value[15] ? -int'($signed(value)) : int'(value);
   endfunction
 
+  function automatic int beat_level(logic [127:0] beat, logic [31:0] mask);
+    int level;
+    level = 0;
+    for (int a = 0; a < 4; a++) begin
+      if (mask[a]) begin
+        level += tap_level(beat[32 * a +: 16]) + tap_level(beat[32 * a + 16 +: 16]);
+      end
+    end
+    return level;
+  endfunction
+
+  // A masked antenna streams zeros and leaves the others as they are, so a session whose mask
+  // drops antennas from its case's mask expects the case's CIR with their words zero. The model
+  // gives no report for it, so its report is the first path that the detector rule finds there.
+  function automatic logic [127:0] expected_beat(int c, int tap);
+    int base;
+    logic [127:0] beat;
+    base = output_base[completion_output[c]] + 4 * tap;
+    beat = {words[base + 3], words[base + 2], words[base + 1], words[base]};
+    if (completion_narrowed[c]) begin
+      for (int a = 0; a < 4; a++) begin
+        if (!completion_mask[c][a]) begin
+          beat[32 * a +: 32] = '0;
+        end
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic void expect_outputs(int c);
+    logic [3:0] mask;
+    int magnitude [TAPS];
+    mask = output_mask[completion_output[c]];
+    completion_narrowed[c] = completion_mask[c][3:0] != mask && (completion_mask[c][3:0] & ~mask) == 4'd0;
+    if (!completion_narrowed[c]) begin
+      completion_expected[c] = words[output_base[completion_output[c]] + 4 * TAPS];
+      return;
+    end
+    for (int n = 0; n < TAPS; n++) begin
+      magnitude[n] = beat_level(expected_beat(c, n), completion_mask[c]);
+    end
+    completion_expected[c] = detect_first_path(c, magnitude);
+  endfunction
+
   function automatic void complete_session();
     int c;
     c = completion_count % COMPLETION_LIMIT;
@@ -730,6 +802,7 @@ module rfc_tb;
     completion_noise[c] = session_noise;
     completion_search[c] = session_search;
     completion_factor[c] = session_factor;
+    expect_outputs(c);
     completion_raised[c] = 1'b0;
     completion_streamed[c] = 1'b0;
     completion_reported[c] = 1'b0;
@@ -766,8 +839,8 @@ module rfc_tb;
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
-    if (core_cycle > watchdog_cycles) begin
-      $display("BENCH FAIL: watchdog, test=%s ran past %0d core cycles", test_name, watchdog_cycles);
+    if (core_cycle > paced(watchdog_cycles)) begin
+      $display("BENCH FAIL: watchdog, test=%s ran past %0d core cycles", test_name, paced(watchdog_cycles));
       $fatal(1, "watchdog");
     end
 
@@ -829,6 +902,9 @@ module rfc_tb;
             session_search = shadow[REG_SEARCH_WINDOW];
             session_factor = shadow[REG_FP_FACTOR];
             first_tap_ns = $realtime;
+            if (cir_queue.size() != 0 || fp_queue.size() != 0) begin
+              waiting_zero_count++;
+            end
           end
           fragment_counts = session_valid && cor_frag == session_next[7:0];
           if (!fragment_counts) begin
@@ -884,7 +960,7 @@ module rfc_tb;
         logic [31:0] expected;
         c = fp_queue.pop_front();
         seen = report_word(fp_found, fp_index, fp_frac);
-        expected = words[output_base[completion_output[c]] + 4 * TAPS];
+        expected = completion_expected[c];
         if (seen !== expected) begin
           fail($sformatf("report gives %s, the model %s", position_text(seen), position_text(expected)));
         end
@@ -910,32 +986,23 @@ module rfc_tb;
       end
       if (cir_valid && cir_ready && cir_queue.size() != 0) begin
         int c;
-        int base;
-        int level;
         logic [127:0] expected;
         c = cir_queue[0];
-        base = output_base[completion_output[c]] + 4 * cir_beat;
-        expected = {words[base + 3], words[base + 2], words[base + 1], words[base]};
+        expected = expected_beat(c, cir_beat);
         if (cir_data !== expected) begin
           fail($sformatf("CIR tap %0d is %h, expected %h", cir_beat, cir_data, expected));
         end
         if (cir_last !== (cir_beat == TAPS - 1)) begin
           fail($sformatf("cir_last is %b at tap %0d", cir_last, cir_beat));
         end
-        level = 0;
-        for (int a = 0; a < 4; a++) begin
-          if (completion_mask[c][a]) begin
-            level += tap_level(cir_data[32 * a +: 16]) + tap_level(cir_data[32 * a + 16 +: 16]);
-          end
-        end
-        cir_magnitude[cir_beat] = level;
+        cir_magnitude[cir_beat] = beat_level(cir_data, completion_mask[c]);
         cir_beat++;
         cir_beats_seen++;
         last_cir_ns = $realtime;
         if (cir_beat == TAPS) begin
           void'(cir_queue.pop_front());
           cir_beat = 0;
-          completion_detected[c] = detect_first_path(c);
+          completion_detected[c] = detect_first_path(c, cir_magnitude);
           completion_streamed[c] = 1'b1;
           compare_detected(c);
         end
@@ -999,6 +1066,7 @@ module rfc_tb;
 
   task automatic wait_outputs(longint limit);
     longint start;
+    limit = paced(limit);
     start = core_cycle;
     while (planned.size() != 0 || cir_queue.size() != 0 || fp_queue.size() != 0 || cor_jobs_done < cor_jobs_pushed) begin
       @(posedge clk_core);
@@ -1129,6 +1197,7 @@ module rfc_tb;
 
   task automatic wait_jobs(int count, longint limit);
     longint start;
+    limit = paced(limit);
     start = core_cycle;
     while (cor_jobs_done < count && core_cycle - start <= limit) begin
       @(posedge clk_core);
@@ -1140,6 +1209,7 @@ module rfc_tb;
 
   task automatic wait_beat(int job, int beat, longint limit);
     longint start;
+    limit = paced(limit);
     start = core_cycle;
     while (!(cor_jobs_done == job && cor_busy && cor_beat >= beat) && core_cycle - start <= limit) begin
       @(posedge clk_core);
@@ -1226,6 +1296,44 @@ module rfc_tb;
     wait_outputs(20000);
     $display("FIGURE report_cycles %0d", last_report_cycles);
     check_final(id, predicted_status & ~case_status[id]);
+  endtask
+
+  // Each fragment 0 follows the last fragment of the session before it at once and waits in the
+  // input buffer while that session finishes, so the mask changes with antennas still running.
+  task automatic test_mask_change();
+    int workload;
+    int two_lane;
+    int first_job;
+    int waiting;
+    int c;
+    int ids [5];
+    logic [31:0] masks [5];
+    watchdog_cycles = 60000;
+    load_case("workload", workload);
+    load_case("two_lane", two_lane);
+    power_on();
+    ids = '{workload, two_lane, workload, workload, workload};
+    masks = '{32'hF, 32'h3, 32'hB, 32'h5, 32'h9};
+    write_case_registers(workload);
+    waiting = waiting_zero_count;
+    first_job = 0;
+    for (int s = 0; s < 5; s++) begin
+      if (s != 0) begin
+        wait_jobs(first_job + 1, 10000);
+      end
+      reg_write(REG_LANE_MASK, masks[s]);
+      plan_outputs(ids[s]);
+      first_job = cor_jobs_pushed;
+      send_fragments(ids[s], 0, case_fragment_count[ids[s]]);
+    end
+    wait_outputs(20000);
+    if (waiting_zero_count - waiting != 4) begin
+      fail($sformatf("%0d of 4 sessions had their fragment 0 offered while the session before was finishing",
+                     waiting_zero_count - waiting));
+    end
+    check_registers("after the mask changes");
+    c = (completion_count - 1) % COMPLETION_LIMIT;
+    check_end(workload, predicted_status & ~case_status[workload], completion_expected[c]);
   endtask
 
   task automatic test_idle();
@@ -1909,7 +2017,7 @@ module rfc_tb;
       write_case_registers(workload);
       plan_outputs(workload);
       send_fragments(workload, 0, case_fragment_count[workload]);
-      wait_cycles(200 + next_random(test_random) % 6000);
+      wait_cycles(200 + int'(next_random(test_random) % paced(6000)));
       #(real'(next_random(test_random) % 900) / 1000.0);
       fork
         begin
@@ -1985,18 +2093,19 @@ module rfc_tb;
     end
     note($sformatf("test=%s seed=%0d clk_core %0.3f ns", test_name, seed, period_ns));
     case (test_name)
-      "workload":   test_workload();
-      "two_lane":   test_two_lane();
-      "idle":       test_idle();
-      "stalls":     test_stalls();
-      "edges":      test_edges();
-      "sessions":   test_sessions();
-      "regs":       test_regs();
-      "reset_core": test_reset_core();
-      "reset_cfg":  test_reset_cfg();
-      "reset_both": test_reset_both();
-      "unity_gain": test_unity_gain();
-      default:      fail({"unknown test ", test_name});
+      "workload":    test_workload();
+      "two_lane":    test_two_lane();
+      "mask_change": test_mask_change();
+      "idle":        test_idle();
+      "stalls":      test_stalls();
+      "edges":       test_edges();
+      "sessions":    test_sessions();
+      "regs":        test_regs();
+      "reset_core":  test_reset_core();
+      "reset_cfg":   test_reset_cfg();
+      "reset_both":  test_reset_both();
+      "unity_gain":  test_unity_gain();
+      default:       fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
     finish_bench();
