@@ -1,5 +1,6 @@
 #!/bin/sh
-# Usage: tools/eqcheck.sh OUT_DIR NETLIST STAGES PLATFORM_DIR RTL_FILES..
+# Usage: tools/eqcheck.sh OUT_DIR NETLIST STAGES PLATFORM_DIR RTL_FILES.., with the top module in TOP
+# and the RTL's defines in RTL_DEFINES
 set -eu
 out=$(realpath -m "$1")
 netlist=$(realpath "$2")
@@ -7,6 +8,9 @@ stages=$(realpath "$3")
 platform=$4
 shift 4
 root=$(pwd)
+top=${TOP:-rfc_top}
+defines=""
+for define in ${RTL_DEFINES:-}; do defines="$defines -D $define"; done
 
 rm -rf "$out"
 mkdir -p "$out/in"
@@ -23,13 +27,13 @@ libs="$libs $platform/lib/NLDM/fakeram_256x128.lib"
 # Reference from the RTL, without the scan outputs that only the layout drives.
 lib_args=""
 for lib in $libs; do lib_args="$lib_args --lib $lib"; done
-(cd "$root" && gatesyn ref --top rfc_top $lib_args --blackbox fakeram_256x128 \
+(cd "$root" && gatesyn ref --top "$top" $lib_args $defines --blackbox fakeram_256x128 \
   --remove-port scan_out --findings "$out/in/ref.findings" -o "$out/in/ref.v" "$@") \
   > "$out/ref.log" 2>&1
 
 # The layout netlist loses its scan outputs the same way; scan_en is held at 0 below.
-perl -0777 -pe 's/(module rfc_top\s*\([^)]*?)(,\s*scan_out\b|\bscan_out\s*,)/$1/s;
-                s/^(\s*)output \[15:0\] scan_out;/$1wire [15:0] scan_out;/m' \
+TOP=$top perl -0777 -pe 's/(module \Q$ENV{TOP}\E\s*\([^)]*?)(,\s*scan_out\b|\bscan_out\s*,)/$1/s;
+                        s/^(\s*)output \[15:0\] scan_out;/$1wire [15:0] scan_out;/m' \
   "$netlist" > "$out/in/net.v"
 cp -r "$stages" "$out/in/stages"
 
@@ -43,8 +47,8 @@ cat > "$out/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'rfc_top'
-verilog_design2_top: 'rfc_top'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 mode: replace
 golden_x: $golden_x

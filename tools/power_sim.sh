@@ -1,8 +1,10 @@
 #!/bin/sh
-# Usage: tools/power_sim.sh NETLIST OUT_DIR
+# Usage: tools/power_sim.sh NETLIST OUT_DIR, with the bench's defines in RTL_DEFINES
 set -eu
 netlist=$1
 out=$2
+defines=""
+for define in ${RTL_DEFINES:-}; do defines="$defines -D $define"; done
 [ -f "$netlist" ] || { echo "FAIL no netlist $netlist"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
@@ -12,7 +14,7 @@ simulate() {
   log=$1
   shift
   status=0
-  timeout 1800 poppy sim -nospecify --threads 4 -f "$out/cells/cells.f" "$netlist" \
+  timeout 1800 poppy sim -nospecify --threads 4 $defines -f "$out/cells/cells.f" "$netlist" \
     tb/rfc_tb.sv tb/models/fakeram_256x128.sv scripts/power_window.sv \
     --top rfc_power_window --timescale 1ns/1ps +period_ns=0.943 "$@" > "$log" 2>&1 || status=$?
   return $status

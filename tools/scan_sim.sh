@@ -1,12 +1,13 @@
 #!/bin/sh
-# Usage: tools/scan_sim.sh NETLIST [OUT_DIR]
+# Usage: tools/scan_sim.sh NETLIST [OUT_DIR], with the netlist's module in TOP
 set -eu
 netlist=$1
 out=${2:-build/checks/scan_shift}
+top=${TOP:-rfc_top}
 rm -rf "$out"
 mkdir -p "$out"
 
-python3 scripts/scan_shift.py "$netlist" "$out"
+python3 scripts/scan_shift.py --top "$top" "$netlist" "$out"
 sh scripts/cell_models.sh "$out/cells"
 
 # Cells run without their specify blocks, so the shift is checked at zero delay.

@@ -9,27 +9,28 @@ EQ_TOOL    = eqcheck
 PNR_SIGNOFF_TIMER = tools/signoff_timer.tcl
 
 # SYNTHESIS
-SYNTH_DIR     = $(BUILD_DIR)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/rfc_top.v
+SYNTH_DIR     = $(BUILD_DIR)/synth$(LEVEL_SUFFIX)
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES  = $(SYNTH_DIR)/stages
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) constraints/rfc_common.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	  $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) rfc_top $(SYNTH_SDC) $(RTL_FILES) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) RTL_DEFINES="$(RTL_DEFINES)" \
+	  $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(TOP) $(SYNTH_SDC) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # EQUIVALENCE
-EQ_DIR = $(BUILD_DIR)/equivalence
+EQ_DIR  = $(BUILD_DIR)/equivalence$(LEVEL_SUFFIX)
+EQ_ENV  = NUM_CORES=$(NUM_CORES) TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)"
 
 equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
-	NUM_CORES=$(NUM_CORES) tools/eqcheck.sh $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_STAGES) $(PLATFORM_DIR) $(RTL_FILES)
+	$(EQ_ENV) tools/eqcheck.sh $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_STAGES) $(PLATFORM_DIR) $(RTL_FILES)
 
 # The final netlist, after the tree, the chain restitch, repair and the ECO stage, against the
 # RTL. It reads the layout as built and never starts the flow.
-FINAL_EQ_DIR = $(BUILD_DIR)/equivalence_final
+FINAL_EQ_DIR = $(BUILD_DIR)/equivalence_final$(LEVEL_SUFFIX)
 
 final-equivalence:
 	@test -f $(ECO_RESULTS)/6_final.v || { echo "FAIL no final netlist $(ECO_RESULTS)/6_final.v"; exit 1; }
-	NUM_CORES=$(NUM_CORES) tools/eqcheck.sh $(FINAL_EQ_DIR) $(ECO_RESULTS)/6_final.v $(SYNTH_STAGES) $(PLATFORM_DIR) $(RTL_FILES)
+	$(EQ_ENV) tools/eqcheck.sh $(FINAL_EQ_DIR) $(ECO_RESULTS)/6_final.v $(SYNTH_STAGES) $(PLATFORM_DIR) $(RTL_FILES)
