@@ -1,13 +1,14 @@
 # HAND-OFF VIEWS
-# The views come from the layout after its ECO stage. VIEW_RESULTS and VIEW_VARIANT may name
-# another variant's results, or a copy of them, which is then read as it stands and never
-# built. VIEWS_DIR may name another folder for the views.
+# The views come from the layout after its ECO stage, and are named after the level's top,
+# which is also the cell name in each view. VIEW_RESULTS and VIEW_VARIANT may name another
+# variant's results, or a copy of them, which is then read as it stands and never built.
+# VIEWS_DIR may name another folder for the views.
 VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_VARIANT ?= eco
-VIEWS_DIR    ?= build/views
+VIEWS_DIR    ?= build/views$(LEVEL_SUFFIX)
 VIEWS_WORK   := $(abspath $(VIEWS_DIR)/work)
 VIEW_FINAL    = $(VIEW_RESULTS)/6_final
-VIEW_LAYOUT   = $(VIEW_FINAL).odb $(VIEWS_DIR)/rfc_top.spef
+VIEW_LAYOUT   = $(VIEW_FINAL).odb $(VIEWS_DIR)/$(TOP).spef
 
 # Timer settings under which the layout tool times as the sign-off does. They name the
 # tool's own commands, so tools.mk gives the file.
@@ -22,18 +23,18 @@ $(addprefix $(VIEW_RESULTS)/6_final.,odb v def): | $(VIEW_RESULTS)/6_final.gds
 VIEW_RUN = mkdir -p $(VIEWS_WORK) && \
   $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT) WORK_HOME=$(VIEWS_WORK) RESULTS_DIR=$(abspath $(VIEW_RESULTS)) \
   run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) VIEW_DIR=$(abspath $(VIEWS_DIR)) \
-  VIEW_SPEF=$(abspath $(VIEWS_DIR)/rfc_top.spef) $(3) \
+  VIEW_SPEF=$(abspath $(VIEWS_DIR)/$(TOP).spef) $(3) \
   > $(VIEWS_WORK)/$(2).log 2>&1 || (tail -30 $(VIEWS_WORK)/$(2).log; exit 1)
 
-VIEWS := $(addprefix $(VIEWS_DIR)/,rfc_top.gds rfc_top.lef rfc_top_ss.lib rfc_top_ff.lib \
-  rfc_top.v rfc_top_scan.txt rfc_top.spef sdc/rfc_func.sdc sdc/rfc_shift.sdc port_budgets.txt)
+VIEWS := $(addprefix $(VIEWS_DIR)/,$(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib \
+  $(TOP).v $(TOP)_scan.txt $(TOP).spef sdc/rfc_func.sdc sdc/rfc_shift.sdc port_budgets.txt)
 
 .PHONY: views views-check
 views: $(VIEWS)
 	ls -l $(VIEWS)
 
 # LAYOUT AND NETLIST
-$(VIEWS_DIR)/rfc_top.%: $(VIEW_FINAL).%
+$(VIEWS_DIR)/$(TOP).%: $(VIEW_FINAL).%
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -44,12 +45,12 @@ $(VIEWS_DIR)/rfc_top.%: $(VIEW_FINAL).%
 # checksum is kept to match the views with the sign-off report of the same layout.
 VIEW_EXTRACT_TOOL ?= openroad -exit -no_splash -threads $(NUM_CORES)
 
-$(VIEWS_DIR)/rfc_top.spef $(VIEWS_DIR)/timing/layout.sha256 &: $(VIEW_FINAL).def flow/views_spef.tcl
+$(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/timing/layout.sha256 &: $(VIEW_FINAL).def flow/views_spef.tcl
 	mkdir -p $(VIEWS_WORK) $(VIEWS_DIR)/timing
-	env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DEF=$(VIEW_FINAL).def SPEF_OUT=$(VIEWS_DIR)/rfc_top.spef.tmp \
+	env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DEF=$(VIEW_FINAL).def SPEF_OUT=$(VIEWS_DIR)/$(TOP).spef.tmp \
 	  $(VIEW_EXTRACT_TOOL) flow/views_spef.tcl > $(VIEWS_WORK)/views_spef.log 2>&1 \
 	  || (tail -30 $(VIEWS_WORK)/views_spef.log; exit 1)
-	mv $(VIEWS_DIR)/rfc_top.spef.tmp $(VIEWS_DIR)/rfc_top.spef
+	mv $(VIEWS_DIR)/$(TOP).spef.tmp $(VIEWS_DIR)/$(TOP).spef
 	sha256sum $(VIEW_FINAL).def > $(VIEWS_DIR)/timing/layout.sha256
 
 # SDC BY MODE
@@ -64,28 +65,28 @@ $(VIEWS_DIR)/sdc/rfc_%.sdc $(VIEWS_DIR)/timing/rfc_%.sdc: constraints/rfc_%.sdc 
 # LEF AND LIBERTY
 # Each corner's Liberty is written in a session of its own, since with both corners loaded
 # the fast view takes the slow clock-to-output.
-VIEW_MODEL = $(call VIEW_RUN,flow/views.tcl,views_$(1),CORNERS=$(1) VIEW_NAME=rfc_top_$(2) \
+VIEW_MODEL = $(call VIEW_RUN,flow/views.tcl,views_$(1),CORNERS=$(1) VIEW_NAME=$(TOP)_$(2) \
   VIEW_SDC=$(abspath $(VIEWS_DIR)/timing/rfc_func.sdc) $(call VIEW_TIMER_ENV,$(VIEW_TIMER)) $(3))
 
-$(VIEWS_DIR)/rfc_top_ss.lib $(VIEWS_DIR)/rfc_top.lef &: $(VIEWS_DIR)/timing/rfc_func.sdc $(VIEW_LAYOUT) \
+$(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP).lef &: $(VIEWS_DIR)/timing/rfc_func.sdc $(VIEW_LAYOUT) \
     flow/views.tcl flow/views_lef.tcl $(VIEW_TIMER)
-	$(call VIEW_MODEL,slow,ss,VIEW_LEF=$(abspath $(VIEWS_DIR)/rfc_top.lef))
+	$(call VIEW_MODEL,slow,ss,VIEW_LEF=$(abspath $(VIEWS_DIR)/$(TOP).lef))
 
-$(VIEWS_DIR)/rfc_top_ff.lib: $(VIEWS_DIR)/timing/rfc_func.sdc $(VIEW_LAYOUT) flow/views.tcl $(VIEW_TIMER)
+$(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEWS_DIR)/timing/rfc_func.sdc $(VIEW_LAYOUT) flow/views.tcl $(VIEW_TIMER)
 	$(call VIEW_MODEL,fast,ff)
 
 # Every port arc of both corners against the budgets of the functional constraints.
-$(VIEWS_DIR)/port_budgets.txt: $(VIEWS_DIR)/rfc_top_ss.lib $(VIEWS_DIR)/rfc_top_ff.lib scripts/views_budgets.py
+$(VIEWS_DIR)/port_budgets.txt: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib scripts/views_budgets.py
 	python3 scripts/views_budgets.py $(VIEWS_DIR)/timing/rfc_func.sdc \
-	  $(VIEWS_DIR)/rfc_top_ss.lib $(VIEWS_DIR)/rfc_top_ff.lib > $@.tmp || (cat $@.tmp; exit 1)
+	  $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib > $@.tmp || (cat $@.tmp; exit 1)
 	mv $@.tmp $@
 	cat $@
 
 # SCAN CHAINS
 # Traced in the handed-over netlist, with the control values of the SDC by mode.
-$(VIEWS_DIR)/rfc_top_scan.txt: $(VIEWS_DIR)/rfc_top.v $(VIEWS_DIR)/sdc/rfc_func.sdc $(VIEWS_DIR)/sdc/rfc_shift.sdc \
+$(VIEWS_DIR)/$(TOP)_scan.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/sdc/rfc_func.sdc $(VIEWS_DIR)/sdc/rfc_shift.sdc \
     scripts/views_scan.py
-	python3 scripts/views_scan.py $(VIEWS_DIR)/rfc_top.v $(VIEWS_DIR)/sdc $@
+	python3 scripts/views_scan.py $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/sdc $@
 
 # READ-BACK
 # The views are read as an integrator reads them: the LEF among the kit's LEFs with both
@@ -94,12 +95,12 @@ $(VIEWS_DIR)/rfc_top_scan.txt: $(VIEWS_DIR)/rfc_top.v $(VIEWS_DIR)/sdc/rfc_func.
 # stands and never builds it, so a missing view fails. VIEWS_CHECK_LEF, VIEWS_CHECK_NETLIST,
 # VIEWS_CHECK_SPEF and VIEWS_CHECK_SDC_DIR may name other inputs, VIEWS_CHECK_TOOL another
 # OpenROAD build and VIEWS_CHECK_TIMER other timer settings (empty for none).
-VIEWS_CHECK_DIR     ?= build/views-check
+VIEWS_CHECK_DIR     ?= build/views-check$(LEVEL_SUFFIX)
 VIEWS_CHECK_TOOL    ?= $(PNR)
 VIEWS_CHECK_TIMER   ?= $(VIEW_TIMER)
-VIEWS_CHECK_LEF     ?= $(VIEWS_DIR)/rfc_top.lef
-VIEWS_CHECK_NETLIST ?= $(VIEWS_DIR)/rfc_top.v
-VIEWS_CHECK_SPEF    ?= $(VIEWS_DIR)/rfc_top.spef
+VIEWS_CHECK_LEF     ?= $(VIEWS_DIR)/$(TOP).lef
+VIEWS_CHECK_NETLIST ?= $(VIEWS_DIR)/$(TOP).v
+VIEWS_CHECK_SPEF    ?= $(VIEWS_DIR)/$(TOP).spef
 VIEWS_CHECK_SDC_DIR ?= $(VIEWS_DIR)/sdc
 
 # Worst setup and hold slack of each mode and corner are compared with the sign-off report
@@ -107,10 +108,10 @@ VIEWS_CHECK_SDC_DIR ?= $(VIEWS_DIR)/sdc
 # constraints, so it differs only where the sign-off names each corner's own reference
 # register for the port delays, and the views one for both corners (0.4 ps at FF on
 # release 1.0). The bound of 2 ps leaves room for that and for rounding.
-VIEWS_CHECK_REPORT  ?= build/signoff/rfc/report.json
+VIEWS_CHECK_REPORT  ?= build/signoff/$(LEVEL)/report.json
 VIEWS_CHECK_BOUND   ?= 2
 
-VIEW_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(VIEWS_CHECK_DIR) LOAD_DESIGN=scripts/load_design.tcl $(1) \
+VIEW_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) OUT_DIR=$(VIEWS_CHECK_DIR) LOAD_DESIGN=scripts/load_design.tcl $(1) \
   $(VIEWS_CHECK_TOOL) flow/views_check.tcl > $(VIEWS_CHECK_DIR)/$(2).log 2>&1
 
 views-check:
@@ -118,8 +119,8 @@ views-check:
 	mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
 	$(call VIEW_CHECK,STEP=abstract VIEW_LEF=$(VIEWS_CHECK_LEF) \
-	  VIEW_LIBS="$(VIEWS_DIR)/rfc_top_ss.lib $(VIEWS_DIR)/rfc_top_ff.lib",abstract) || status=1; \
-	grep -hE "^(FAULT|Error|rfc_top:|abstract:)" $(VIEWS_CHECK_DIR)/abstract.log; \
+	  VIEW_LIBS="$(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib",abstract) || status=1; \
+	grep -hE "^(FAULT|Error|$(TOP):|abstract:)" $(VIEWS_CHECK_DIR)/abstract.log; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    $(call VIEW_CHECK,STEP=netlist MODE=$$mode CORNER=$$corner VIEW_NETLIST=$(VIEWS_CHECK_NETLIST) \

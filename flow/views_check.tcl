@@ -36,6 +36,7 @@ proc messages_of {script} {
 
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "rfc_top"}]
 
 switch -- $::env(STEP) {
   abstract {
@@ -49,13 +50,13 @@ switch -- $::env(STEP) {
     foreach line [messages_of [list read_lef $::env(VIEW_LEF)]] {
       fault "LEF: $line"
     }
-    set master [[ord::get_db] findMaster rfc_top]
+    set master [[ord::get_db] findMaster $top]
     if {$master eq "NULL"} {
-      fault "$::env(VIEW_LEF) defines no rfc_top"
+      fault "$::env(VIEW_LEF) defines no $top"
       finish "abstract"
     }
     if {[$master getType] ne "BLOCK" || [$master getWidth] <= 0 || [$master getHeight] <= 0} {
-      fault "rfc_top is a [$master getType] of [$master getWidth] x [$master getHeight]"
+      fault "$top is a [$master getType] of [$master getWidth] x [$master getHeight]"
     }
 
     set lef_pins {}
@@ -93,14 +94,14 @@ switch -- $::env(STEP) {
         fault "[file tail $liberty]: $line"
       }
       set library [file rootname [file tail $liberty]]
-      set lib_pins [lsort [lmap pin [get_lib_pins -quiet $library/rfc_top/*] { get_name $pin }]]
+      set lib_pins [lsort [lmap pin [get_lib_pins -quiet $library/$top/*] { get_name $pin }]]
       # Some readers list a bus beside its bits.
       set lib_pins [lmap name $lib_pins {
         if {[lsearch -glob $lib_pins "$name\\\[*"] >= 0} continue
         set name
       }]
       if {![llength $lib_pins]} {
-        fault "[file tail $liberty] holds no cell rfc_top with pins"
+        fault "[file tail $liberty] holds no cell $top with pins"
       } elseif {$lib_pins ne $lef_pins} {
         fault "[file tail $liberty] and the LEF differ in their pins"
       }
@@ -110,7 +111,7 @@ switch -- $::env(STEP) {
     set handle [open $out_dir/pins.txt w]
     puts $handle [join $lef_pins \n]
     close $handle
-    puts "rfc_top: [llength $lef_pins] signal pins, VDD and VSS on M8 and M9, [llength $::env(VIEW_LIBS)] Liberty views"
+    puts "$top: [llength $lef_pins] signal pins, VDD and VSS on M8 and M9, [llength $::env(VIEW_LIBS)] Liberty views"
     finish "abstract"
   }
 

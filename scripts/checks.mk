@@ -1,9 +1,11 @@
 # OWN CHECKS
-# Each check reads what the layout left in $(RESULTS) and never builds it, so a missing
-# file fails the check instead of starting the flow.
-CHECKS_DIR    := build/checks
+# Each check reads the layout that is signed off, after its ECO stage, and never builds it,
+# so a missing file fails the check instead of starting the flow. RESULTS or FLOW_VARIANT
+# on the command line names another layout, as for the other targets.
+CHECKS_DIR    := build/checks$(LEVEL_SUFFIX)
 CHECK_TOOL    := openroad -exit -no_splash -threads 4
-CHECK_ENV      = PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP)
+SIM_ENV        = TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)"
 
 # The specification's targets
 SLVT_LIMIT_PCT     := 28
@@ -12,24 +14,32 @@ IDLE_LIMIT_PCT     := 15
 TWO_LANE_LIMIT_PCT := 60
 
 # Inputs, final layout by default
-SCAN_NETLIST  ?= $(RESULTS)/6_final.v
-CELLS_DESIGN  ?= $(RESULTS)/6_final.def
-POWER_NETLIST ?= $(RESULTS)/6_final.v
+overridden     = $(filter-out file undefined,$(origin $(1)))
+CHECK_RESULTS ?= $(if $(call overridden,RESULTS)$(call overridden,FLOW_VARIANT),$(RESULTS),$(ECO_RESULTS))
+SCAN_NETLIST  ?= $(CHECK_RESULTS)/6_final.v
+CELLS_DESIGN  ?= $(CHECK_RESULTS)/6_final.def
+POWER_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 POWER_SDC     ?= constraints/rfc_func.sdc
-POWER_SPEF    ?= $(wildcard $(RESULTS)/6_final.spef)
+POWER_SPEF    ?= $(wildcard $(CHECK_RESULTS)/6_final.spef)
 POWER_CORNER  ?= TT
-CLOCK_DESIGN  ?= $(RESULTS)/6_final.def
-CLOCK_SPEF    ?= $(wildcard $(RESULTS)/6_final.spef)
+CLOCK_DESIGN  ?= $(CHECK_RESULTS)/6_final.def
+CLOCK_SPEF    ?= $(wildcard $(CHECK_RESULTS)/6_final.spef)
+
+# The two-lane build's full load is held against the four-lane block's, which the four-lane
+# check leaves in its log. TWO_LANE_LIMIT_PCT bounds that ratio at this level, and the
+# two_lane run is recorded without a bound.
+FOUR_LANE_POWER_LOG ?= build/checks/power/power.log
+POWER_REFERENCE      = $(if $(filter rfc_lanes2,$(LEVEL)),$(FOUR_LANE_POWER_LOG))
 
 .PHONY: own-checks scan-shift xprop slvt-share gated-flops power-ratios clock-report final-equivalence
 
 own-checks: scan-shift xprop slvt-share gated-flops power-ratios clock-report final-equivalence
 
 scan-shift:
-	tools/scan_sim.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift
+	env $(SIM_ENV) tools/scan_sim.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift
 
 xprop:
-	tools/xprop.sh $(CHECKS_DIR)/xprop
+	env $(SIM_ENV) DESIGN_JSON=$(DESIGN_JSON) tools/xprop.sh $(CHECKS_DIR)/xprop
 
 slvt-share:
 	env $(CHECK_ENV) DESIGN=$(CELLS_DESIGN) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
@@ -40,13 +50,15 @@ gated-flops:
 	  $(CHECK_TOOL) scripts/gated_flops.tcl
 
 power-ratios:
-	tools/power_sim.sh $(POWER_NETLIST) $(CHECKS_DIR)/power
+	$(if $(POWER_REFERENCE),@test -f $(POWER_REFERENCE) || \
+	  { echo "FAIL no four-lane power figure: no $(POWER_REFERENCE) (make power-ratios LEVEL=rfc)"; exit 1; })
+	env $(SIM_ENV) tools/power_sim.sh $(POWER_NETLIST) $(CHECKS_DIR)/power
 	@status=0; \
 	env $(CHECK_ENV) DESIGN=$(POWER_NETLIST) SDC=$(POWER_SDC) SPEF=$(POWER_SPEF) \
 	  LIB_CORNER=$(POWER_CORNER) OUT_DIR=$(CHECKS_DIR)/power SAIF_SCOPE=rfc_power_window/bench/dut \
-	  IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) TWO_LANE_LIMIT_PCT=$(TWO_LANE_LIMIT_PCT) \
+	  IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) TWO_LANE_LIMIT_PCT=$(TWO_LANE_LIMIT_PCT) FOUR_LANE_LOG=$(POWER_REFERENCE) \
 	  $(CHECK_TOOL) scripts/power_ratios.tcl > $(CHECKS_DIR)/power/power.log 2>&1 || status=1; \
-	grep -E "^(cell power|parasitics|no parasitics|workload|two_lane|idle|pass|FAIL|Error)\b" \
+	grep -E "^(cell power|parasitics|no parasitics|four-lane|workload|two_lane|idle|pass|record|FAIL|Error)\b" \
 	  $(CHECKS_DIR)/power/power.log; \
 	exit $$status
 
@@ -76,7 +88,7 @@ clock-structure:
 	@test -f $(RESULTS)/$(STRUCTURE_STAGE).def || { echo "FAIL no $(RESULTS)/$(STRUCTURE_STAGE).def"; exit 1; }
 	mkdir -p $(CHECKS_DIR)
 	env IN=$(RESULTS)/$(STRUCTURE_STAGE).odb OUT=$(STRUCTURE_DIR).v $(PNR) flow/write_netlist.tcl > $(STRUCTURE_DIR).v.log 2>&1
-	tools/power_sim.sh $(STRUCTURE_DIR).v $(STRUCTURE_DIR)
+	env $(SIM_ENV) tools/power_sim.sh $(STRUCTURE_DIR).v $(STRUCTURE_DIR)
 	env $(CHECK_ENV) DESIGN=$(RESULTS)/$(STRUCTURE_STAGE).def SDC=$(POWER_SDC) SPEF=$(STRUCTURE_SPEF) \
 	  LIB_CORNER=$(POWER_CORNER) OUT_DIR=$(STRUCTURE_DIR) SAIF_SCOPE=rfc_power_window/bench/dut \
 	  $(CHECK_TOOL) scripts/clock_structure.tcl > $(STRUCTURE_DIR)/structure.log 2>&1 || \

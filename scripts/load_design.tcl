@@ -27,6 +27,7 @@ if {[info exists ::env(LIB_CORNER)]} {
 
 # A placed or routed database is read as DEF, and a netlist is linked against the LEF alone.
 set design $::env(DESIGN)
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "rfc_top"}]
 if {![file readable $design]} {
   error "cannot read $design"
 }
@@ -34,7 +35,7 @@ switch -glob -- $design {
   *.def { read_def $design }
   *.v {
     read_verilog $design
-    link_design rfc_top
+    link_design $top
   }
   default { error "$design is neither DEF nor Verilog" }
 }

@@ -6,11 +6,44 @@ if {![info exists corner]} {
 }
 puts "cell power at the $corner corner"
 read_sdc $::env(SDC)
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+set extracted [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$extracted} {
   read_spef $::env(SPEF)
   puts "parasitics from $::env(SPEF)"
 } else {
   puts "no parasitics: wire loads are left out"
+}
+
+# FOUR-LANE REFERENCE
+# The two-lane build is held against the four-lane block's full load, which the four-lane
+# check printed. It must have been priced at the same corner and with parasitics alike.
+set four_lane ""
+if {[info exists ::env(FOUR_LANE_LOG)] && $::env(FOUR_LANE_LOG) ne ""} {
+  set path $::env(FOUR_LANE_LOG)
+  if {![file readable $path]} {
+    error "no four-lane power figure: cannot read $path"
+  }
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  if {[lsearch -glob $lines "four-lane workload *"] >= 0} {
+    error "$path is the log of a two-lane check"
+  }
+  set figures [lsearch -all -inline -regexp $lines {^workload\M}]
+  if {[llength $figures] != 1} {
+    error "$path gives [llength $figures] workload figures, not one"
+  }
+  if {![regexp {^workload +([0-9]+\.[0-9]+) mW over } [lindex $figures 0] -> milliwatts] || $milliwatts <= 0} {
+    error "$path: no workload power in '[lindex $figures 0]'"
+  }
+  if {[lsearch -exact $lines "cell power at the $corner corner"] < 0} {
+    error "$path gives no figure at the $corner corner"
+  }
+  if {([lsearch -glob $lines "parasitics from *"] >= 0) != $extracted} {
+    error "$path and this check differ in their parasitics"
+  }
+  set four_lane [expr {1e-3 * $milliwatts}]
+  puts [format "four-lane workload %8.3f mW from %s" $milliwatts $path]
 }
 
 source [file join [file dirname [info script]] power_common.tcl]
@@ -38,14 +71,28 @@ foreach run {workload two_lane idle} {
 
 # RATIOS
 set faults 0
-foreach {run limit} [list two_lane $::env(TWO_LANE_LIMIT_PCT) idle $::env(IDLE_LIMIT_PCT)] {
-  set ratio [expr {100.0 * [dict get $power $run] / [dict get $power workload]}]
-  if {$ratio > $limit} {
-    puts [format "FAIL %-9s %5.1f%% of four-lane power, limit %s%%" $run $ratio $limit]
+proc ratio {run part whole against limit} {
+  global faults
+  set ratio [expr {100.0 * $part / $whole}]
+  if {$limit eq ""} {
+    puts [format "record %-9s %5.1f%% of %s, no limit" $run $ratio $against]
+  } elseif {$ratio > $limit} {
+    puts [format "FAIL %-9s %5.1f%% of %s, limit %s%%" $run $ratio $against $limit]
     incr faults
   } else {
-    puts [format "pass %-9s %5.1f%% of four-lane power, limit %s%%" $run $ratio $limit]
+    puts [format "pass %-9s %5.1f%% of %s, limit %s%%" $run $ratio $against $limit]
   }
+}
+
+set workload [dict get $power workload]
+if {$four_lane eq ""} {
+  ratio two_lane [dict get $power two_lane] $workload "four-lane power" $::env(TWO_LANE_LIMIT_PCT)
+  ratio idle [dict get $power idle] $workload "four-lane power" $::env(IDLE_LIMIT_PCT)
+} else {
+  ratio workload $workload $four_lane "four-lane workload" $::env(TWO_LANE_LIMIT_PCT)
+  ratio idle [dict get $power idle] $workload "two-lane workload" $::env(IDLE_LIMIT_PCT)
+  ratio two_lane [dict get $power two_lane] $workload "two-lane workload" ""
+  ratio idle [dict get $power idle] $four_lane "four-lane workload" ""
 }
 if {$faults} {
   exit 1

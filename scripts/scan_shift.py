@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Usage: scan_shift.py NETLIST OUT_DIR [CHAINS]"""
+"""Usage: scan_shift.py [--top MODULE] NETLIST OUT_DIR [CHAINS]"""
+import argparse
 import re
 import sys
 
@@ -84,10 +85,17 @@ def trace_back(net, drivers, instances):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        raise SystemExit(__doc__.strip())
-    netlist, out_dir = sys.argv[1], sys.argv[2]
-    chain_count = int(sys.argv[3]) if len(sys.argv) == 4 else 16
+    parser = argparse.ArgumentParser(usage=__doc__.strip().removeprefix("Usage: "))
+    parser.add_argument("--top", default="rfc_top")
+    parser.add_argument("netlist")
+    parser.add_argument("out_dir")
+    parser.add_argument("chains", nargs="?", type=int, default=16)
+    args = parser.parse_args()
+    netlist, out_dir, chain_count = args.netlist, args.out_dir, args.chains
+    with open(netlist) as file:
+        modules = re.findall(r"^\s*module\s+(\w+)", file.read(), flags=re.M)
+    if args.top not in modules:
+        raise SystemExit(f"{netlist}: no module {args.top}, only {', '.join(modules) or 'none'}")
     ports, instances, assigned = parse(netlist)
     if not instances:
         raise SystemExit(f"{netlist}: no instances read")
@@ -159,10 +167,10 @@ def main():
             print("FAIL " + fault)
         sys.exit(1)
     print(f"{len(on_chain)} flops on {chain_count} chains")
-    write_bench(f"{out_dir}/scan_shift_tb.sv", ports, chains)
+    write_bench(f"{out_dir}/scan_shift_tb.sv", args.top, ports, chains)
 
 
-def write_bench(path, ports, chains):
+def write_bench(path, top, ports, chains):
     lengths = ", ".join(str(flops) for flops, _ in chains)
     inverts = ", ".join(str((flops + inverters) % 2) for flops, inverters in chains)
     tied = {"clk_core": "clk", "clk_cfg": "clk", "rst_core_n": "1'b1", "rst_cfg_n": "1'b1",
@@ -176,7 +184,7 @@ def write_bench(path, ports, chains):
         else:
             connections.append(f".{name}()")
     with open(path, "w") as file:
-        file.write(BENCH.format(chains=len(chains), lengths=lengths, inverts=inverts,
+        file.write(BENCH.format(top=top, chains=len(chains), lengths=lengths, inverts=inverts,
                                 longest=max(flops for flops, _ in chains),
                                 connections=",\n    ".join(connections)))
 
@@ -198,7 +206,7 @@ module rfc_scan_shift_tb;
   int errors = 0;
   int arrival [CHAINS];
 
-  rfc_top dut (
+  {top} dut (
     {connections}
   );
 
