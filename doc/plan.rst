@@ -469,9 +469,9 @@ Lane 0 serves antenna 0, which is never masked, and runs on clk_core. Lane 1 run
 Floorplan
 ~~~~~~~~~
 
-The outline is derived as the four-lane one was, from the synthesized area at 54% starting utilization, counting standard cells and SRAMs, with a core about 1.6 times as wide as tall and 1.08 um to the die on every side. Release 1.2's synthesis has 19,997 um2, of which each lane (``rfc_lane`` with its interpolator and rotator) is 841 um2 and the eight SRAMs 11,236 um2. Without two lanes, and with about 60 um2 for the pass control and the lane selection, we expect about 18,370 um2, so a core of about 34,000 um2, about 233 x 146 um. The outline is fixed at the two-lane RTL freeze from its own synthesis and written as fixed numbers in the derivative's flow settings.
+The outline is derived as the four-lane one was, from the synthesized area at 54% starting utilization, counting standard cells and SRAMs, with a core about 1.6 times as wide as tall and 1.08 um to the die on every side. Release 1.2's synthesis has 19,997 um2, of which each lane (``rfc_lane`` with its interpolator and rotator) is 841 um2 and the eight SRAMs 11,236 um2. Without two lanes, and with about 60 um2 for the pass control and the lane selection, we expect about 18,370 um2, so a core of about 34,000 um2, about 233 x 146 um. At the two-lane RTL freeze (commit 727527a) synthesis gave 49,096 cells and 18,366 um2, and the flow derived a core of 34,407 um2 from the rule, rounded to rows and sites, at an effective utilization of 54.0% (run lanes2_01). The outline is written as fixed numbers in ``flow/lanes2.mk``: a core of 234.684 x 146.610 um (1.08 to 235.764 um by 1.08 to 147.690 um, 1.60 to 1) and a die of 236.882 x 148.861 um, which is 35,262 um2. The floorplan check holds the two-lane settings and database to these numbers and the die area to 35,200 to 35,300 um2.
 
-The SRAM row of the four-lane block is 196.24 um long and 84 um tall (Floorplan), so it still fits a core of about 233 um by 146 um as one row in the same order and orientations, with west and east columns of about 18 um and north and south strips of about 31 um. Lane 0 is planned in the north strip and lane 1 in the south strip, each between its fragment-buffer channel and its accumulator channels, and the estimator in the south strip and the west column. The output and the detector (about 1,490 um2) would fill an 18.5 um east column to about 96%, so they are planned in that column and the east ends of both strips, about 55% in all. The pins stay on the four-lane sides, with clk_core and rst_core_n in the middle of the south edge. The west edge of about 148 um carries 171 pins, about 0.86 um apart.
+The SRAM row of the four-lane block is 196.24 um long and 84 um tall (Floorplan), so it still fits the core as one row in the same order and orientations, placed by the same script. The west and east columns are 19.2 um wide and the north and south strips 31.3 um tall. Lane 0 is planned in the north strip and lane 1 in the south strip, each between its fragment-buffer channel and its accumulator channels, and the estimator in the south strip and the west column. The output and the detector (about 1,490 um2) would fill a 19.2 um east column to about 92%, so they are planned in that column and the east ends of both strips, about 55% in all. The pins stay on the four-lane sides, with clk_core and rst_core_n in the middle of the south edge. The west edge of 148.9 um carries 171 pins, about 0.87 um apart, and the east edge 151 pins.
 
 Targets
 ~~~~~~~
@@ -599,7 +599,7 @@ The SRAM clock of ACC1 to ACC3 is hung below its antenna gate, so it stops with 
 
 The enable is launched from ``cfg_mask``, whose flop is clocked at a leaf of the tree, and captured at the antenna gate, which is clocked near the top. The path gets the difference of the two latencies (about 150 ps at SS) on top of its own delay and still has more than half a period to spare. Hold on that path gains the same difference.
 
-The gating watch finds the antenna gates by their path (``.dut.g_antenna[N].``). The gate follows the snapshot, which changes when fragment 0 leaves the input buffer, while the watch's mask changes when fragment 0 is accepted at the port. The two differ only while a fragment 0 waits for the block to finish the session before it. In that wait the old session's antennas are still busy, so a watch run with an antenna masked by the new session but used by the old one would see its gate open. The watch's run (``two_lane``) has no such pair of sessions.
+The gating watch finds the antenna gates by their path (``.dut.g_antenna[N].``). Its mask follows the snapshot as the gates do: it takes the session's mask at the edge where the snapshot's own clock gate opens, and it checks that each fragment 0 is snapshot after its acceptance at the port and before its fourth tap, and that no snapshot comes without a fragment 0 waiting. A fragment 0 can wait in the input buffer while the old session finishes, and the old session's antennas are still busy then. The watched run ``mask_change`` sends five sessions back to back, each masking antennas that the one before used (1111, 0011, 1011, 0101, 1001), and a watch that took the mask at port acceptance fails on it.
 
 
 The gating check (``scripts/gated_flops.tcl``) traces each flop's clock back to a gate or a port. On release 1.1 it found 11,308 of 11,632 flops (97.2%) behind the gates, with at most 64 flops on one gate. The ungated flops are valid, handshake and control flops, and those of lanes and accumulators 1 to 3 are now behind their antenna gates.
@@ -768,6 +768,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit cf7d881. At freeze the die is 247.4 x 155.5 um (core 245.3 x 153.1 um), the floorplan starts at 54% utilization counted as standard cells and SRAMs over the core, and the final layout reaches 58.9% (run signoff_02). From here an RTL change needs a reason from a report, a review or a failing test, and the outline stays as it is.
+
+The two-lane build is frozen at commit 727527a, whose four-lane netlist is byte for byte that of release 1.2. Its outline is 236.882 x 148.861 um (Two-lane build, Floorplan), from 54% starting utilization, and run lanes2_01 records the freeze.
 
 Unit interfaces
 ---------------

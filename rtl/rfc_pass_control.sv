@@ -26,6 +26,8 @@ module rfc_pass_control (
   output logic               fp_start,
   output logic               pass_started,      // to ingest: the fragment's last pass has started
   output logic               upper,             // the upper pass is running
+  output logic               lower_active,      // lower pass, from its start to its wb_last
+  output logic               upper_active,      // upper pass, from its start to its wb_last
   input  logic [3:0]         acc_wb_last,
   input  logic [1:0]         lane_valid,
 
@@ -33,7 +35,8 @@ module rfc_pass_control (
   output logic               follow_req,        // read ACC0 and ACC1 through their output ports
   output logic [7:0]         follow_addr,
   output logic               follow_valid,
-  output logic               follow_high
+  output logic               follow_high,
+  output logic               follow_active      // the final upper pass, when ACC0 and ACC1 are read
 );
 
   // PASS STATE
@@ -63,12 +66,20 @@ module rfc_pass_control (
     held_first_tap <= seq_stream_first_tap;
   end
 
+  logic lower;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lower      <= 1'b0;
       upper      <= 1'b0;
       relaunch   <= 1'b0;
       held_final <= 1'b0;
     end else begin
+      if (lower_launch) begin
+        lower <= 1'b1;
+      end else if (wb_last & ~upper) begin
+        lower <= 1'b0;
+      end
       relaunch <= wb_last & ~upper & upper_used;
       if (lower_launch) begin
         held_final <= seq_fp_start;
@@ -80,6 +91,11 @@ module rfc_pass_control (
       end
     end
   end
+
+  // Each pass's accumulators and lanes run from the pass start to the edge after its wb_last,
+  // which clears their last valid flops.
+  assign lower_active = lower_launch | lower;
+  assign upper_active = relaunch | upper;
 
   // The sequencer sees one pass per fragment, ending with the last pass's write-back.
   assign seq_wb_last = wb_last & (upper | ~upper_used);
@@ -102,9 +118,10 @@ module rfc_pass_control (
   logic [8:0] follow_count;
   logic [2:0] follow_delay;
 
-  assign follow_tap  = upper & held_final & (|lane_valid);
-  assign follow_req  = follow_tap & follow_count[0];
-  assign follow_addr = follow_count[8:1];
+  assign follow_active = upper & held_final;
+  assign follow_tap    = follow_active & (|lane_valid);
+  assign follow_req    = follow_tap & follow_count[0];
+  assign follow_addr   = follow_count[8:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -412,6 +412,10 @@ module rfc_top #(
   logic         follow_high;
   logic         acc_read_req;
   logic [7:0]   acc_read_addr;
+  logic         lower_active;
+  logic         upper_active;
+  logic         follow_active;
+  logic         out_active;
 
   // PASSES
   rfc_pass_control u_pass (
@@ -437,24 +441,34 @@ module rfc_top #(
     .fp_start             (fp_start),
     .pass_started         (pass_started),
     .upper                (upper_pass),
+    .lower_active         (lower_active),
+    .upper_active         (upper_active),
     .acc_wb_last          (acc_wb_last),
     .lane_valid           (lane_valid),
     .follow_req           (follow_req),
     .follow_addr          (follow_addr),
     .follow_valid         (follow_valid),
-    .follow_high          (follow_high)
+    .follow_high          (follow_high),
+    .follow_active        (follow_active)
   );
 
   // LANE AND ANTENNA CLOCKS
-  // Lane 1 runs while the session uses antenna 1 or 3. Accumulators 1 to 3 keep the gates of
-  // their antennas.
+  // A pass takes about half of the fragment period, so lane 1 and accumulators 1 to 3 run
+  // only in the passes of their antennas, and the accumulators also while the output reads
+  // them. ACC1 also runs in a final upper pass for the follower reads.
   logic [3:1] clk_antenna;
+  logic [3:1] antenna_active;
   logic       clk_lane1;
+
+  assign out_active        = out_start | out_pending;
+  assign antenna_active[1] = lower_active | follow_active | out_active;
+  assign antenna_active[2] = upper_active | out_active;
+  assign antenna_active[3] = upper_active | out_active;
 
   for (genvar a = 1; a < 4; a++) begin : g_antenna
     rfc_clock_gate u_cg_antenna (
       .clk     (clk_core),
-      .en      ((cfg_mask[a] & busy) | ~rst_n),
+      .en      ((cfg_mask[a] & antenna_active[a]) | ~rst_n),
       .test_en (scan_en),
       .gclk    (clk_antenna[a])
     );
@@ -462,7 +476,7 @@ module rfc_top #(
 
   rfc_clock_gate u_cg_lane1 (
     .clk     (clk_core),
-    .en      (((cfg_mask[1] | cfg_mask[3]) & busy) | ~rst_n),
+    .en      ((cfg_mask[1] & lower_active) | (cfg_mask[3] & upper_active) | ~rst_n),
     .test_en (scan_en),
     .gclk    (clk_lane1)
   );
