@@ -464,7 +464,27 @@ With antennas 2 and 3 masked the two-lane build runs one pass and its figures ar
 Clock gating
 ~~~~~~~~~~~~
 
-Lane 0 serves antenna 0, which is never masked, and runs on clk_core. Lane 1 runs on a clock from its own gate ``u_cg_lane1`` in the top, enabled by ``((cfg_mask[1] | cfg_mask[3]) & busy) | ~rst_n``, so it stops for a session that uses neither of its antennas and whenever the block is idle. Inside the lane every stage gate is enabled by the lane's ``enable``, which is the mask bit of the antenna that it serves in the current pass. The accumulators keep their antenna gates ``g_antenna[N].u_cg_antenna`` for N = 1 to 3 with the four-lane enable, and ACC1 to ACC3 keep their SRAM clocks below them. In the fragment buffer the two lane slices ``g_lane[L]`` are gated by the mask bit of the antenna that the slice carries in the current pass, and each SRAM of the bank is read only in its own pass. The estimator, detector and output are unchanged. At least 90% of the flops are gated, as in the four-lane block.
+Each lane runs on a clock from its own gate (``u_cg_lane0``, ``u_cg_lane1``) in the top, and each accumulator on the clock of its antenna gate ``g_antenna[N].u_cg_antenna``, N = 0 to 3, with its SRAM clock below it. Since a pass takes less than half of the fragment period, these gates open only for the passes that use them, not for the whole busy time as the four-lane block's antenna gates do. The estimator, which works for 94 cycles of each fragment, runs on a clock from ``u_cg_estimate``, open from its start to its done:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable, with ``| ~rst_n``
+   * - ``u_cg_lane0``
+     - ``(cfg_mask[0] & lower_active) | (cfg_mask[2] & upper_active)``
+   * - ``u_cg_lane1``
+     - ``(cfg_mask[1] & lower_active) | (cfg_mask[3] & upper_active)``
+   * - ACC0
+     - ``lower_active | estimate_active | follow_active | out_active``
+   * - ACC1
+     - ``cfg_mask[1] & (lower_active | follow_active | out_active)``
+   * - ACC2, ACC3
+     - ``cfg_mask[N] & (upper_active | out_active)``
+   * - ``u_cg_estimate``
+     - ``estimate_active``, from ``est_start`` to ``est_done``
+
+``lower_active`` and ``upper_active`` come from the pass control and run from the cycle of the pass's start (its ``pass_start``) to the cycle of its ``wb_last``, so that the edge after ``wb_last`` clears the last valid flops. ``follow_active`` is the final upper pass, in which ACC0 and ACC1 are read for the detector, ``estimate_active`` the estimator's run, in which ACC0 streams the running sum, and ``out_active`` the output's start and its pending time, in which every accumulator is read. ``cfg_mask[0]`` always reads one. The first layout, with only lane 1 and ACC1 to ACC3 gated and those open while busy, gave a full load of 64.9% of the four-lane block's, and these enables 63.2% (runs lanes2_01 and lanes2_02). Inside the lane every stage gate is enabled by the lane's ``enable``, which is the mask bit of the antenna that it serves in the current pass. In the fragment buffer the two lane slices ``g_lane[L]`` are gated by the mask bit of the antenna that the slice carries in the current pass, and each SRAM of the bank is read only in its own pass. The estimator, detector and output are unchanged. At least 90% of the flops are gated, as in the four-lane block.
 
 Floorplan
 ~~~~~~~~~

@@ -371,8 +371,39 @@ module rfc_top #(
   logic [31:0] s_i;
   logic [31:0] s_q;
 
+`ifdef RFC_TWO_LANES
+  // With two lanes the estimator works for 94 cycles of a 1,178-cycle fragment, so its clock
+  // runs only from its start to its done.
+  logic clk_estimate;
+  logic estimate_run;
+  logic estimate_active;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      estimate_run <= 1'b0;
+    end else if (est_start) begin
+      estimate_run <= 1'b1;
+    end else if (est_done) begin
+      estimate_run <= 1'b0;
+    end
+  end
+
+  assign estimate_active = est_start | estimate_run;
+
+  rfc_clock_gate u_cg_estimate (
+    .clk     (clk_core),
+    .en      (estimate_active | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (clk_estimate)
+  );
+`endif
+
   rfc_drift_est u_est (
+`ifdef RFC_TWO_LANES
+    .clk         (clk_estimate),
+`else
     .clk         (clk_core),
+`endif
     .rst_n       (rst_n),
     .test_en     (scan_en),
     .start       (est_start),
@@ -453,19 +484,22 @@ module rfc_top #(
   );
 
   // LANE AND ANTENNA CLOCKS
-  // A pass takes about half of the fragment period, so lane 1 and accumulators 1 to 3 run
-  // only in the passes of their antennas, and the accumulators also while the output reads
-  // them. ACC1 also runs in a final upper pass for the follower reads.
-  logic [3:1] clk_antenna;
-  logic [3:1] antenna_active;
+  // A pass takes less than half of the fragment period, so each lane and accumulator runs
+  // only in the passes of its antennas, and the accumulators also while the output reads
+  // them. ACC0 also runs for the estimator's running-sum stream, and ACC0 and ACC1 in a final
+  // upper pass for the follower reads.
+  logic [3:0] clk_antenna;
+  logic [3:0] antenna_active;
+  logic       clk_lane0;
   logic       clk_lane1;
 
   assign out_active        = out_start | out_pending;
+  assign antenna_active[0] = lower_active | estimate_active | follow_active | out_active;
   assign antenna_active[1] = lower_active | follow_active | out_active;
   assign antenna_active[2] = upper_active | out_active;
   assign antenna_active[3] = upper_active | out_active;
 
-  for (genvar a = 1; a < 4; a++) begin : g_antenna
+  for (genvar a = 0; a < 4; a++) begin : g_antenna
     rfc_clock_gate u_cg_antenna (
       .clk     (clk_core),
       .en      ((cfg_mask[a] & antenna_active[a]) | ~rst_n),
@@ -473,6 +507,13 @@ module rfc_top #(
       .gclk    (clk_antenna[a])
     );
   end
+
+  rfc_clock_gate u_cg_lane0 (
+    .clk     (clk_core),
+    .en      ((cfg_mask[0] & lower_active) | (cfg_mask[2] & upper_active) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (clk_lane0)
+  );
 
   rfc_clock_gate u_cg_lane1 (
     .clk     (clk_core),
@@ -486,7 +527,7 @@ module rfc_top #(
   assign lane_enable[1] = upper_pass ? cfg_mask[3] : cfg_mask[1];
 
   rfc_lane u_lane0 (
-    .clk       (clk_core),
+    .clk       (clk_lane0),
     .rst_n     (rst_n),
     .test_en   (scan_en),
     .enable    (lane_enable[0]),
@@ -526,7 +567,7 @@ module rfc_top #(
   rfc_accum #(
     .ESTIMATE (1'b1)
   ) u_acc0 (
-    .clk         (clk_core),
+    .clk         (clk_antenna[0]),
     .rst_n       (rst_n),
     .test_en     (scan_en),
     .enable      (cfg_mask[0]),

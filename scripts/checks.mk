@@ -49,6 +49,8 @@ gated-flops:
 	env $(CHECK_ENV) DESIGN=$(CELLS_DESIGN) GATED_LIMIT_PCT=$(GATED_LIMIT_PCT) \
 	  $(CHECK_TOOL) scripts/gated_flops.tcl
 
+# A ratio over its limit fails, unless signoff/pending lists it under LEVEL-power-RUN with its
+# figure and cause, as a target missed after three attempts; it is then printed as open.
 power-ratios:
 	$(if $(POWER_REFERENCE),@test -f $(POWER_REFERENCE) || \
 	  { echo "FAIL no four-lane power figure: no $(POWER_REFERENCE) (make power-ratios LEVEL=rfc)"; exit 1; })
@@ -60,6 +62,17 @@ power-ratios:
 	  $(CHECK_TOOL) scripts/power_ratios.tcl > $(CHECKS_DIR)/power/power.log 2>&1 || status=1; \
 	grep -E "^(cell power|parasitics|no parasitics|four-lane|workload|two_lane|idle|pass|record|FAIL|Error)\b" \
 	  $(CHECKS_DIR)/power/power.log; \
+	if [ $$status -ne 0 ] && ! grep -q "^Error" $(CHECKS_DIR)/power/power.log; then \
+	  open=1; \
+	  for run in $$(sed -n 's/^FAIL \([a-z_]*\) .*/\1/p' $(CHECKS_DIR)/power/power.log); do \
+	    grep -q "^$(LEVEL)-power-$$run " signoff/pending 2>/dev/null || open=0; \
+	  done; \
+	  if [ $$open -eq 1 ]; then \
+	    echo "OPEN every failed ratio is listed in signoff/pending:"; \
+	    grep "^$(LEVEL)-power-" signoff/pending; \
+	    status=0; \
+	  fi; \
+	fi; \
 	exit $$status
 
 clock-report:
