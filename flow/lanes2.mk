@@ -8,4 +8,9 @@ export PLATFORM        = asap7
 export DIE_AREA  = 0 0 236.882 148.861
 export CORE_AREA = 1.08 1.08 235.764 147.690
 
+# CLOCK TREE
+# Lanes, accumulators and the estimator sit below pass gates, so their leaves arrive up to
+# about 80 ps after the port registers' mean; scan chains start at an early flop instead.
+export SCAN_HEAD_EARLY = 1
+
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk

@@ -95,6 +95,20 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }
 
+  # The head is a port register, which the sign-off holds within 5% of the period of the
+  # port registers' mean arrival, and those sit on the upper tree. Where the latest leaves
+  # lie far below the gates, the earliest flop but the tail leads instead, and hold repair
+  # covers its one link.
+  if {[info exists ::env(SCAN_HEAD_EARLY)] && $::env(SCAN_HEAD_EARLY)} {
+    set best 0
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+      if {[flop_arrival [lindex $order $index]] < [flop_arrival [lindex $order $best]]} {
+        set best $index
+      }
+    }
+    set order [linsert [lreplace $order $best $best] 0 [lindex $order $best]]
+  }
+
   # The head keeps the net that fed the old head, and a new buffer drives the scan output
   # from the new tail. The old tail's buffers can also carry functional loads after repair,
   # so they are never moved.
