@@ -1,7 +1,7 @@
 Pika-RFC integration notes
 ==========================
 
-Pika-RFC is delivered as one flat ASAP7 hard macro, ``rfc_top``, that combines the CIR fragments of a multi-millisecond ranging session for the four receive antennas. It closes at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, and holds eight ``fakeram_256x128`` SRAMs and about 61,000 synthesized cells. The correlator abuts its west edge, the ranging processor takes the combined CIR and the first-path report from its east edge, and the host programs it through a register port on its north edge. The function, the registers and every rule seen at the ports are in the Pika-RFC interface specification. The sizes and margins behind the numbers below are derived in the Pika-RFC block plan, section Floorplan.
+Pika-RFC is delivered as a flat ASAP7 hard macro, ``rfc_top``, that combines the CIR fragments of a multi-millisecond ranging session for the four receive antennas. It closes at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, and holds eight ``fakeram_256x128`` SRAMs and about 61,000 synthesized cells. The correlator abuts its west edge, the ranging processor takes the combined CIR and the first-path report from its east edge, and the host programs it through a register port on its north edge. A two-lane build of the same RTL, ``rfc_lanes2``, is delivered beside it as a smaller macro of its own (Two-lane build, below). The function, the registers and every rule seen at the ports are in the Pika-RFC interface specification. The sizes and margins behind the numbers below are derived in the Pika-RFC block plan, section Floorplan.
 
 Views
 -----
@@ -251,7 +251,7 @@ Standard-cell power comes from three gate-level runs of the top-level testbench 
 Sign-off state
 --------------
 
-The whole sign-off passed on the release 1.2 layout (runs signoff_04 and release_1.2), and the project's own checks (scan shift through every chain, the four-state and random-start reset runs, the SLVT share, the gated share, the power ratios, the clock report and the equivalence of the final netlist) passed on the same layout. Open items, if any, stand in ``signoff/pending``. Note these margins:
+The whole sign-off passed on the four-lane layout of releases 1.2 and 1.3 (runs signoff_04, release_1.2 and release_1.3), and the project's own checks (scan shift through every chain, the four-state and random-start reset runs, the SLVT share, the gated share, the power ratios, the clock report and the equivalence of the final netlist) passed on the same layout. Open items, if any, stand in ``signoff/pending``. Note these margins:
 
 - hold at FF is +10.2 ps, and setup at SS is +21.1 ps;
 - static IR drop (0.51%) is fed over all the block's M9 straps, so the chip grid's own drop comes on top.
@@ -265,3 +265,38 @@ Unity-gain coefficients
 -----------------------
 
 The unity-gain layout of release 1.1 (run eco_gain_01) differed from release 1.0 only in the interpolator's coefficient rows 1, 2, 14 and 15, which now sum to 64. At the ports this changes nothing but the gain: a fragment whose drift phase falls on one of those rows is now added with the same gain as on any other phase, where release 1.0 added it about 1.6% lower or higher. The table is part of the RTL since release 1.2.
+
+Two-lane build
+--------------
+
+The two-lane build is a hard macro of its own, ``rfc_lanes2``, built from the same RTL with ``RFC_TWO_LANES`` defined. Its views are written by ``make views LEVEL=rfc_lanes2`` into ``build/views_lanes2/`` under the names ``rfc_lanes2.*``, so that the LEF macro, the Liberty cell, the netlist module and the GDS top cell are all ``rfc_lanes2`` and both blocks can sit in one chip library. It has the four-lane block's ports, registers and data formats (interface specification, Two-lane build). ``ID`` reads 0x52460102, tap 0 of a fragment waits until the last pass of the fragment before it has started, and the report leaves at most 1,400 cycles after the final fragment's last tap.
+
+The die is 236.882 x 148.861 um (35,262 um2) and the core is 1.08 to 235.764 um by 1.08 to 147.690 um, fixed in ``flow/lanes2.mk`` at the two-lane RTL freeze. The pins are on the same edges as the four-lane block's, with the same counts (171 west, 151 east, 75 north, 36 south), the core clock and reset within 4 um of the middle of the south edge, and the same budgets. Supply straps, layers and the clock and reset rules are those of the four-lane block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - setup at SS, hold at FF and SS
+     - at least 0
+     - @L2TIMING@ (run release_1.3)
+   * - full load (four antennas), standard cells
+     - at most 60% of four-lane full load
+     - 12.77 mW, 63.3%, missed and listed in ``signoff/pending`` (runs release_1.3 and lanes2_02)
+   * - a session of antennas 0 and 1, standard cells
+     - recorded
+     - 11.64 mW, 91.2% of its own full load (run release_1.3)
+   * - idle, standard cells
+     - at most 15% of its own full load
+     - 1.20 mW, 9.4%, and 5.9% of four-lane full load (run release_1.3)
+   * - whole block at the workload, SRAMs included
+     - none
+     - @L2POWER@ (run release_1.3)
+   * - static IR drop, per rail
+     - at most 2%
+     - @L2IR@ (run release_1.3)
+
+The lanes, the accumulators and the estimator run on clocks that are gated by their passes and runs, so the clock latency of their flops comes through one more gate than the shared units', as for the four-lane block's antenna branches. The chip's clock tree should be balanced to the two-lane views, not the four-lane ones.
+

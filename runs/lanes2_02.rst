@@ -75,3 +75,28 @@ the tree, about 0.4 mW between attempts 1 and 2 here.
 Every run of the bench and the gating watch passed on attempts 2 and 3, and the four-lane
 synthesis netlist stayed byte for byte that of release 1.2 after both changes. The
 ``two_lane_lane_gate`` fault patch follows the new enable of ``u_cg_lane1``.
+
+Port skew on attempt 3
+----------------------
+
+The sign-off of attempt 3 failed one clock item:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/clk_core: 0.076601 ns (at most 0.04715),
+           u_acc0.tap_count[3]$_SDFFE_PP0P_/CLK at 0.484, mean 0.4074; 7 of 538 port registers over
+
+The registers over the bound were heads of scan chains. The chains are restitched after
+the tree by falling clock arrival, so each starts at the latest leaf, and ``scan_in``,
+which is timed like the east edge in ``func``, makes the head a port register. With lane 0,
+ACC0 and the estimator below pass gates, the latest leaves now came up to 80 ps after the
+port registers' mean (head arrivals of 455 to 535 ps at the tree step, against 432 to
+438 ps at the tails). ``flow/scan_restitch.tcl`` can now start a chain at its earliest flop
+but the tail instead (``SCAN_HEAD_EARLY``, set in ``flow/lanes2.mk`` only), so heads came
+at 432 to 440 ps, and hold repair covers the one link behind each head. The four-lane
+restitch is unchanged. This layout (a4) is the release layout: setup +16.0 ps and hold at
+FF +9.8 ps by the layout's estimate, full load 12.765 mW (63.3%), idle 1.199 mW (9.4% of its
+own full load, 5.9% of the four-lane one), the session of antennas 0 and 1 11.641 mW
+(91.2%), SLVT 5.7% of 55,742 cells and 98.3% of flops gated. The power check prints the
+full-load miss as open, since ``signoff/pending`` lists it, and fails without that row.

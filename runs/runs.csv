@@ -25,3 +25,9 @@ power_02,2026-12-24,6_final,,,,,,,release 1.1 clock tree by branch: upper tree 2
 cts_03,2026-12-24,4_cts,,,,,,,antenna gates and tree settings judged at the tree step; b1 (gates for antennas 1 to 3 and the builder's own settings) best with upper tree 114 buffers 0.72 mW and two-lane 55.9% estimated; routed b1 c1 d1 57.0 to 56.3%
 signoff_04,2026-12-24,6_final,21.1,0.0,10.2,0,0,10503,release 1.2 design: antenna gates with busy; two-lane 57.04% idle 8.1% four-lane 20.16 mW; 3324 hold buffers; sign-off passed all but the ungated_lane_bank fault whose script then was mended (faults 4 of 4)
 release_1.2,2026-12-24,6_final,21.1,0.0,10.2,0,0,10503,clean checkout of 7e62f50; make signoff with --release; SIGNOFF PASS 30 checks with record 24 of 24; own checks pass; DEF equal to signoff_04
+lanes2_01_a,2026-12-24,6_final,32.2,0.0,9.9,0,0,8758,two-lane first layout at the frozen outline; sign-off layout checks passed but for 7 unbuffered cor_data ports; 2721 hold buffers
+lanes2_01,2026-12-24,6_final,18.8,0.0,9.9,0,0,8763,two-lane with port buffers after global placement; layout checks and function checks pass; full load 64.9% of four-lane (limit 60%); idle 12.2% of own; 3214 hold buffers
+lanes2_02_a2,2026-12-25,6_final,,,,0,,,lane 1 and ACC1-3 gated by pass; full load 65.7%; idle 15.1% of own; tree 1171 buffers against 1061
+lanes2_02_a3,2026-12-25,6_final,,,,0,,,lane 0 ACC0 and estimator gated too; full load 63.2%; idle 9.4%; sign-off clocks failed port skew 76.6 ps against 47 ps at scan chain heads
+lanes2_02_a4,2026-12-25,6_final,,,,0,0,,a3 with chains started at an early flop; full load 63.3% idle 9.4% two-antenna 91.2%; SLVT 5.7%; gated 98.3%
+record_rfc,2026-12-25,6_final,21.1,0.0,10.2,0,0,10503,four-lane release 1.2 layout signed off again with --record: SIGNOFF PASS 29 passed; figures equal the earlier record

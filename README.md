@@ -1,10 +1,24 @@
 # Pika-RFC
 
-Pika-RFC is the ranging fragment combiner of an 802.15.4ab UWB transceiver. In multi-millisecond ranging it takes the partial channel impulse responses (512 complex taps for each of four antennas) that the correlator delivers for each fragment of a session, aligns every fragment to the running sum in delay and phase, accumulates the fragments in one SRAM per antenna, and then streams the combined CIR east and reports the first path. It is one flat ASAP7 hard macro closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with eight 256x128 single-port SRAMs and about 60,600 synthesized cells.
+Pika-RFC is the ranging fragment combiner of an 802.15.4ab UWB transceiver. In multi-millisecond ranging it takes the partial channel impulse responses (512 complex taps for each of four antennas) that the correlator delivers for each fragment of a session, aligns every fragment to the running sum in delay and phase, accumulates the fragments in one SRAM per antenna, and then streams the combined CIR east and reports the first path. The main block, `rfc_top`, is one flat ASAP7 hard macro with four correction lanes, closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with eight 256x128 single-port SRAMs and about 60,800 synthesized cells. The same RTL also builds as `rfc_lanes2`, a smaller hard macro with two lanes that serve two antennas each, described below.
 
 ![Routed layout](doc/layout.png)
 
-The routed block is 247.4 x 155.5 um. The SRAMs stand in one row across the middle in face-to-face pairs, ingest sits in the west column, the output and detector in the east column, and the lanes in the strips above and below the row (run signoff_04).
+The routed four-lane block is 247.4 x 155.5 um. The SRAMs stand in one row across the middle in face-to-face pairs, ingest sits in the west column, the output and detector in the east column, and the lanes in the strips above and below the row (run signoff_04).
+
+## Release 1.3
+
+Release 1.3 adds the two-lane build beside the four-lane block, and both build and sign off from one checkout with one flow. The four-lane block is release 1.2's: its synthesis netlist and its final DEF are byte for byte those of release 1.2 (runs lanes2_01 and release_1.3), and its figures below are release 1.2's, re-recorded from a passing sign-off run.
+
+@RELEASE@
+
+## Two-lane build
+
+`rfc_lanes2` is the RTL compiled with `RFC_TWO_LANES` defined (`make LEVEL=rfc_lanes2 ...`). It has the four-lane block's ports, pin sides, registers and SRAMs, and gives the same CIR and report for every session; the `ID` register reads 0x52460102. Each lane takes antennas 0 and 1 from the lower SRAM of the fragment buffer in a first pass and antennas 2 and 3 from the upper SRAM in a second pass, which runs only when the session uses antenna 2 or 3. The fragment period is then 1,178 cycles and the report leaves at most 1,221 cycles after the final fragment's last tap (limit 1,400). Lanes, accumulators and the estimator run on clocks gated by their passes. The block plan (Two-lane build) derives the passes, the pacing, the cycle budget, the gating and the outline, and the integration notes give its figures at the ports.
+
+![Routed two-lane layout](doc/layout_lanes2.png)
+
+The outline was fixed at the two-lane RTL freeze (commit 727527a) from 54% starting utilization and a core 1.6 times as wide as tall: the die is 236.882 x 148.861 um (35,262 um2) and the core 234.684 x 146.610 um (run lanes2_01). The SRAM row of the four-lane block fits it unchanged, with 19.2 um columns and 31.3 um strips.
 
 ## Release 1.2
 
@@ -46,37 +60,37 @@ The interpolator's coefficient rows 1, 2, 14 and 15 now sum to 64 in the design 
 
 ## Targets and results
 
-Every figure below names the run that produced it. The design is flat, so the sign-off's own timing is its flat timing. The RTL was frozen at commit cf7d881; the changes since then are the reset bypass, the input buffer gating, the lane-count check, the unity-gain table and the antenna clock gates, each with its reason in `runs/`.
+Every figure below names the run that produced it. The designs are flat, so the sign-off's own timing is their flat timing. Four-lane figures are release 1.2's layout (runs signoff_04 and release_1.3), two-lane figures those of its release layout (run release_1.3 and the runs named).
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | four lanes | two lanes |
 |---|---|---|---|
-| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +21.1 ps | signoff_04 |
-| setup at SS, shift, 10 ns | >= 0 ps | +733 ps | signoff_04 |
-| hold at FF, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +10.2 ps | signoff_04 |
-| hold at SS, func and shift | >= 0 ps | +21.3 ps | signoff_04 |
-| SLVT cells | <= 28% | 7.3% of 67,898 | signoff_04 (own checks) |
-| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.51% (3.6 mV) | signoff_04 |
-| idle standard-cell power against four-lane full load | <= 15% | 8.1% | signoff_04 (own checks) |
-| two active lanes against four-lane full load | <= 60% | 57.0% | signoff_04 (own checks) |
-| flops behind clock gates | >= 90% | 98.0% | signoff_04 (own checks) |
-| first-path report after the final fragment's last tap | <= 850 cycles | 373 (workload), 559 (worst bench case) | signoff_04 (bench) |
-| sustained fragment period at four lanes | <= 700 cycles | 642 | signoff_04 (bench) |
-| synthesized cells (planned 50,000, locked ceiling 100,000) | <= 100,000 | 60,836 | signoff_04 |
-| router and DRC violations, LVS | none | 0, 0, clean | signoff_04 |
-| RTL line and branch coverage | >= 90% | 99.9%, 99.7% | signoff_04 |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30 (27 with the gating watch), 18 of 20 | signoff_04 |
-| die, utilization at the floorplan and final | 1.6:1, 54% | 247.4 x 155.5 um, 54%, 58.3% | signoff_04 |
+| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +21.1 ps | @L2SETUP@ |
+| setup at SS, shift, 10 ns | >= 0 ps | +733 ps | met |
+| hold at FF, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +10.2 ps | @L2HOLD@ |
+| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.51% | @L2IR@ |
+| SLVT cells | <= 28% | 7.3% | 5.7% of 55,742 |
+| flops behind clock gates | >= 90% | 98.0% | 98.3% |
+| idle standard-cell power | <= 15% of full load | 8.1% of its full load | 9.4% of its own full load, 5.9% of four-lane (release_1.3) |
+| two active lanes, four-lane block | <= 60% of four-lane full load | 57.0% | |
+| two-lane full load (four antennas, same workload case) | <= 60% of four-lane full load | | 12.77 mW, 63.3%, missed (release_1.3, lanes2_02) |
+| two-antenna session (0011), two-lane build | recorded | | 11.64 mW, 91.2% of its own full load (release_1.3) |
+| first-path report after the final fragment's last tap | <= 850 cycles, 1,400 with two lanes | 373 (workload), 559 (worst bench case) | 909 (workload), 1,095 (worst bench case) |
+| sustained fragment period | <= 700 cycles, 1,400 with two lanes | 642 | 1,178 |
+| synthesized cells | <= 100,000 and 98,000 | 60,836 | 49,096 (lanes2_01) |
+| router and DRC violations, LVS | none | 0, 0, clean | 0, 0, clean |
+| RTL line and branch coverage | >= 90% | 99.9%, 99.7% | 99.9%, 99.7% |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | passed, 5 survivors with reasons | passed, 5 survivors with reasons |
+| die, utilization at the floorplan | 1.6:1, 54% | 247.4 x 155.5 um, 54% | 236.9 x 148.9 um, 54% |
+
+The four-lane block's idle figure is against the four-lane full load, as the specification asks. The two-lane build's idle is held against its own full load, which is stricter, and recorded against the four-lane one as well.
 
 ## Open items
 
-- The two-lane ratio is 57.04% against the aim of 57% (the limit is 60%). The layout of release 1.2 has 3,324 hold buffers, of which 2,461 sit between flops under two different gates; a layout of the same design with 2,439 gave 56.3% (run cts_03). The hold buffers cost about 0.17 mW at full load.
-- Four-lane standard-cell power is 20.16 mW, 0.23 mW above release 1.1. A layout of the release 1.1 design in the same flow already gives 20.00 mW, and the antenna branches add a gate level for lanes 1 to 3.
-- clk_core insertion at SS rose to 365 to 464 ps (434.9 ps mean, own clock report), because lanes and accumulators 1 to 3 sit behind a second gate and the tree is balanced to them. Setup at SS fell from +26.8 to +21.1 ps.
-- Hold buffers vary by more than a thousand from one layout to the next of nearly the same netlist (1,693 to 3,324 in run cts_03), and settings that bound the tree's skew raised them. The cause is not found.
-- The antenna gates follow the mask snapshot, and the gating watch follows the mask at the port: a watched run that masks an antenna used by the session before it, with the new fragment 0 waiting, would see the gate open in between (design review U7 and the plan, Antenna clocks). The watch's run has no such pair of sessions.
-- The SRAM clocks of ACC0, FB0 and FB2 lead their flops by 58, 48 and 52 ps at SS after the tree, short of the planned 60 ps, because no net of their branches arrives nearer. Sign-off slack passes at every corner.
-- Static IR is fed over all the block's M9 straps; the chip's bump pitch is not modelled.
-- Five mutants survive (three of all, with the gating watch, and two of control). The survivors of earlier releases have their reasons in `tb/README.rst`; this release's list (`build/signoff/rfc/mutants`) was not compared with it.
+- **Two-lane full load: 63.3% of the four-lane full load (12.77 mW against 20.16 mW), against 60%.** Three attempts were made (run lanes2_02): branches open while busy (64.9%), lane 1 and accumulators 1 to 3 by pass (65.7%, on a layout whose clock tree came out 0.4 mW larger), and every lane, accumulator and the estimator by pass or run (63.2%; 63.3% on the release layout, whose scan chains start at an early flop). The work scales with the longer workload window by 0.586, and the trees above the stage gates of the shared units, the ungated flops and the fragment buffer's SRAM clocks run in every cycle. With this design's idle floor even perfect gating of the rest would give about 59.8%. The item stands in `signoff/pending`, and the own power check prints it as open.
+- The clock tree's power varies by about 0.4 mW between layouts of nearly the same netlist (runs lanes2_02 and cts_03), and hold buffers by more than a thousand. The cause is not found.
+- Sessions that narrow a case's mask (1011, 0101, 1001 in `test=mask_change`) are checked against the case's CIR with the masked antennas cleared and against the bench's own detector rule, not against the reference model, since no case file holds those masks.
+- The four-lane items of release 1.2 stay as they were: the two-lane ratio of 57.04% against the aim of 57%, four-lane power 0.23 mW above release 1.1, clk_core insertion of 365 to 464 ps at SS, and the SRAM clocks of ACC0, FB0 and FB2 58, 48 and 52 ps ahead of their flops rather than 60 (release 1.2 below).
+- Static IR is fed over all M9 straps of each block; the chip's bump pitch is not modelled.
 
 ## Building and testing
 
@@ -84,16 +98,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the unit testbenches, the sign-off's function checks (`signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. It took about 30 minutes on four cores, beside a release run, from a clean clone of commit 45df0d1 with an empty HOME (run release_1.2).
+It runs the reference model's tests and the unit testbenches, then for each level, side by side, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. @CITIME@
+
+Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes) or `LEVEL=rfc_lanes2`; `make signoff` covers both.
 
 | target | what it builds |
 |---|---|
 | `make synth` | the synthesized netlist |
 | `make place` | floorplan, SRAM placement, power grid, scan swap and stitching, placement with repair |
 | `make final` | clock tree, routing, fill, extraction and the GDS |
-| `make views` | the hand-off views: GDS, LEF, SS and FF Liberty, scan-inserted netlist with its chains, SPEF, SDC by mode, port budget comparison |
-| `make views-check` | reads the views back together and fails if any will not read or link |
-| `make signoff` | the layout to GDS, then the whole sign-off run and the project's own checks (`make own-checks`) |
+| `make eco` | the scripted ECO stage on the final layout, the layout that is signed off |
+| `make views` | the hand-off views of the level, named after its top: GDS, LEF, SS and FF Liberty, scan-inserted netlist with its chains, SPEF, SDC by mode, port budget comparison |
+| `make views-check` | reads the views back together and fails if any will not read or link, or if their slack strays from the sign-off's by more than 2 ps |
+| `make own-checks` | the project's own checks on the signed-off layout of the level |
+| `make signoff` | both levels: the layout to GDS and the ECO stage, the whole sign-off run and the own checks |
 
 Each step restarts from the stage whose inputs changed. `build/` holds every result and is not committed.
 
@@ -111,8 +129,8 @@ The flow needs the machine's `signoff` command, which is the project's sign-off,
 | `tb/` | the top-level testbench, its test plan and the SRAM simulation model |
 | `tests/` | the model's tests, the unit testbenches and the generated cases |
 | `constraints/` | the SDC by mode |
-| `flow/` | the flow settings and the floorplan, power grid, scan, clock tree and ECO scripts |
+| `flow/` | the flow settings of each level (`config.mk`, `lanes2.mk`, shared `common.mk`) and the floorplan, power grid, scan, clock tree and ECO scripts |
 | `scripts/` | the project's own checks: scan shift, four-state reset, SLVT share, clock gating, power ratios and breakdown, clock report, floorplan, view scripts |
-| `signoff/` | the locked limits, the sign-off configuration and the open items |
+| `signoff/` | the locked limits and sign-off configuration of each level, and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
