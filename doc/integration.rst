@@ -281,7 +281,7 @@ The die is 236.882 x 148.861 um (35,262 um2) and the core is 1.08 to 235.764 um 
      - measured
    * - setup at SS, hold at FF and SS
      - at least 0
-     - @L2TIMING@ (run release_1.3)
+     - setup +24.6 ps at SS, hold +9.8 ps (run release_1.3)
    * - full load (four antennas), standard cells
      - at most 60% of four-lane full load
      - 12.77 mW, 63.3%, missed and listed in ``signoff/pending`` (runs release_1.3 and lanes2_02)
@@ -293,10 +293,10 @@ The die is 236.882 x 148.861 um (35,262 um2) and the core is 1.08 to 235.764 um 
      - 1.20 mW, 9.4%, and 5.9% of four-lane full load (run release_1.3)
    * - whole block at the workload, SRAMs included
      - none
-     - @L2POWER@ (run release_1.3)
+     - 42.4 mW (run release_1.3)
    * - static IR drop, per rail
      - at most 2%
-     - @L2IR@ (run release_1.3)
+     - 0.54%, 3.8 mV (run release_1.3)
 
 The lanes, the accumulators and the estimator run on clocks that are gated by their passes and runs, so the clock latency of their flops comes through one more gate than the shared units', as for the four-lane block's antenna branches. The chip's clock tree should be balanced to the two-lane views, not the four-lane ones.
 

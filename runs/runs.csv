@@ -31,3 +31,4 @@ lanes2_02_a2,2026-12-25,6_final,,,,0,,,lane 1 and ACC1-3 gated by pass; full loa
 lanes2_02_a3,2026-12-25,6_final,,,,0,,,lane 0 ACC0 and estimator gated too; full load 63.2%; idle 9.4%; sign-off clocks failed port skew 76.6 ps against 47 ps at scan chain heads
 lanes2_02_a4,2026-12-25,6_final,,,,0,0,,a3 with chains started at an early flop; full load 63.3% idle 9.4% two-antenna 91.2%; SLVT 5.7%; gated 98.3%
 record_rfc,2026-12-25,6_final,21.1,0.0,10.2,0,0,10503,four-lane release 1.2 layout signed off again with --record: SIGNOFF PASS 29 passed; figures equal the earlier record
+record_lanes2,2026-12-25,6_final,24.6,0.0,9.8,0,0,8694,two-lane release layout (a4) with --record: SIGNOFF PASS rfc_lanes2 29 passed; faults 6 of 6; IR 0.54%; total 42.4 mW

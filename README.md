@@ -10,7 +10,16 @@ The routed four-lane block is 247.4 x 155.5 um. The SRAMs stand in one row acros
 
 Release 1.3 adds the two-lane build beside the four-lane block, and both build and sign off from one checkout with one flow. The four-lane block is release 1.2's: its synthesis netlist and its final DEF are byte for byte those of release 1.2 (runs lanes2_01 and release_1.3), and its figures below are release 1.2's, re-recorded from a passing sign-off run.
 
-@RELEASE@
+**Release 1.3 is the commit named in `runs/release_1.3.rst`.** From a clean checkout with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilds both levels from synthesis to GDS with their ECO stages, signs each off with the release bars and its figures compared with `runs/signoff.csv`, and runs the project's own checks on each. The record of both levels comes from passing sign-off runs (runs record_rfc and lanes2_02). The two-lane build passes every sign-off check; its full load of 63.3% of the four-lane block's misses the 60% target after three attempts and stands in `signoff/pending`, which the own power check prints as open.
+
+| figure | four lanes (release 1.2) | two lanes |
+|---|---|---|
+| setup at SS, hold | +21.1, +10.2 ps | +24.6, +9.8 ps |
+| fragment period, worst report | 642, 559 cycles | 1,178, 1,095 cycles (bench); 1,221 at tap 511 derived |
+| synthesized cells | 60,836 | 48,743 |
+| die | 247.4 x 155.5 um | 236.9 x 148.9 um |
+| standard cells at full load, idle | 20.16, 1.63 mW | 12.77, 1.20 mW |
+| total with SRAMs, IR drop | 54.1 mW, 0.51% | 42.4 mW, 0.54% |
 
 ## Two-lane build
 
@@ -64,10 +73,10 @@ Every figure below names the run that produced it. The designs are flat, so the 
 
 | target (specification) | limit | four lanes | two lanes |
 |---|---|---|---|
-| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +21.1 ps | @L2SETUP@ |
+| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +21.1 ps | +24.6 ps |
 | setup at SS, shift, 10 ns | >= 0 ps | +733 ps | met |
-| hold at FF, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +10.2 ps | @L2HOLD@ |
-| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.51% | @L2IR@ |
+| hold at FF, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +10.2 ps | +9.8 ps |
+| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.51% | 0.54% |
 | SLVT cells | <= 28% | 7.3% | 5.7% of 55,742 |
 | flops behind clock gates | >= 90% | 98.0% | 98.3% |
 | idle standard-cell power | <= 15% of full load | 8.1% of its full load | 9.4% of its own full load, 5.9% of four-lane (release_1.3) |
@@ -76,7 +85,7 @@ Every figure below names the run that produced it. The designs are flat, so the 
 | two-antenna session (0011), two-lane build | recorded | | 11.64 mW, 91.2% of its own full load (release_1.3) |
 | first-path report after the final fragment's last tap | <= 850 cycles, 1,400 with two lanes | 373 (workload), 559 (worst bench case) | 909 (workload), 1,095 (worst bench case) |
 | sustained fragment period | <= 700 cycles, 1,400 with two lanes | 642 | 1,178 |
-| synthesized cells | <= 100,000 and 98,000 | 60,836 | 49,096 (lanes2_01) |
+| synthesized cells | <= 100,000 and 98,000 | 60,836 | 48,743 (49,096 at freeze, lanes2_01) |
 | router and DRC violations, LVS | none | 0, 0, clean | 0, 0, clean |
 | RTL line and branch coverage | >= 90% | 99.9%, 99.7% | 99.9%, 99.7% |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | passed, 5 survivors with reasons | passed, 5 survivors with reasons |
@@ -87,6 +96,7 @@ The four-lane block's idle figure is against the four-lane full load, as the spe
 ## Open items
 
 - **Two-lane full load: 63.3% of the four-lane full load (12.77 mW against 20.16 mW), against 60%.** Three attempts were made (run lanes2_02): branches open while busy (64.9%), lane 1 and accumulators 1 to 3 by pass (65.7%, on a layout whose clock tree came out 0.4 mW larger), and every lane, accumulator and the estimator by pass or run (63.2%; 63.3% on the release layout, whose scan chains start at an early flop). The work scales with the longer workload window by 0.586, and the trees above the stage gates of the shared units, the ungated flops and the fragment buffer's SRAM clocks run in every cycle. With this design's idle floor even perfect gating of the rest would give about 59.8%. The item stands in `signoff/pending`, and the own power check prints it as open.
+- The two-lane views build, but their port-budget comparison fails on one arc group: the Liberty model of `cfg_rdata[15]` leaves 16.4 ps less hold margin at SS (7.7 ps at FF) than the timer, which removes that much common clock path with the reference register, more than the comparison allows. The model is the pessimistic side. The cause in the clk_cfg tree of this layout is not found.
 - The clock tree's power varies by about 0.4 mW between layouts of nearly the same netlist (runs lanes2_02 and cts_03), and hold buffers by more than a thousand. The cause is not found.
 - Sessions that narrow a case's mask (1011, 0101, 1001 in `test=mask_change`) are checked against the case's CIR with the masked antennas cleared and against the bench's own detector rule, not against the reference model, since no case file holds those masks.
 - The four-lane items of release 1.2 stay as they were: the two-lane ratio of 57.04% against the aim of 57%, four-lane power 0.23 mW above release 1.1, clk_core insertion of 365 to 464 ps at SS, and the SRAM clocks of ACC0, FB0 and FB2 58, 48 and 52 ps ahead of their flops rather than 60 (release 1.2 below).
@@ -98,7 +108,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests and the unit testbenches, then for each level, side by side, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. @CITIME@
+It runs the reference model's tests and the unit testbenches, then for each level, side by side, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone with an empty HOME it took 36 minutes with three cores for each level (`CI_CORES=3`), beside other runs on the same machine; the default gives each level seven.
 
 Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes) or `LEVEL=rfc_lanes2`; `make signoff` covers both.
 
