@@ -518,6 +518,8 @@ Targets
 
 The idle target is held against the two-lane build's own full load, which is stricter than the specification's 15% of four-lane full load, and the idle figure is also recorded against the four-lane full load. The full-load ratio is the specification's two-active-lanes target read for a build of two lanes. Two lanes do the work of four in about twice the time, so per cycle they switch about as much as two lanes of the four-lane block at a lower duty, while the estimator, detector and output run once per 1,178 cycles instead of 642 and the clock tree is smaller. If c is the share of the four-lane full load that does not scale with work (leakage, the tree up to the gates that stay open while busy, ungated flops), the ratio is about c + 0.545 (1 - c), which meets 60% only for c up to about 12%. The four-lane idle run (8.1%) bounds c from below. If the measured ratio misses, the ACC1 to ACC3 antenna gates and ``u_cg_lane1`` can be opened only for their own pass, the follower reads and the output instead of all of ``busy``.
 
+Measured on the release layout, the full load is 12.77 mW, 63.3% of the four-lane block's, and the target is missed after three attempts (runs lanes2_01 and lanes2_02). The window ratio of the workload runs is 0.586 rather than 0.545, because the window also holds the output of the CIR, and the idle floor of 1.20 mW is paid in every cycle, so even with every other branch gated perfectly the ratio would be about 59.8%. The idle run takes 9.4% of the two-lane full load and the session of antennas 0 and 1 takes 91.2%, since it runs one pass of both lanes per fragment and the fragments then come every 642 cycles.
+
 Clocks, resets and modes
 ------------------------
 
