@@ -1556,6 +1556,15 @@ module rfc_tb;
     wait_outputs(30000);
     check_final(workload, STATUS_FRAME);
 
+    // antenna 1 masked, so accumulator 0 alone ends each fragment's first pass
+    pulse_core_reset();
+    wait_cycles(3);
+    write_case_registers(workload);
+    reg_write(REG_LANE_MASK, 32'h5);
+    plan_outputs(workload);
+    send_fragments(workload, 0, case_fragment_count[workload]);
+    wait_outputs(30000);
+
     $display("FIGURE report_cycles %0d", max_report_cycles);
   endtask
 
