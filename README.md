@@ -10,7 +10,7 @@ The routed four-lane block is 247.4 x 155.5 um. The SRAMs stand in one row acros
 
 Release 1.3 adds the two-lane build beside the four-lane block, and both build and sign off from one checkout with one flow. The four-lane block is release 1.2's: its synthesis netlist and its final DEF are byte for byte those of release 1.2 (runs lanes2_01 and release_1.3), and its figures below are release 1.2's, re-recorded from a passing sign-off run.
 
-**Release 1.3 is the commit named in `runs/release_1.3.rst`.** From a clean checkout with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilds both levels from synthesis to GDS with their ECO stages, signs each off with the release bars and its figures compared with `runs/signoff.csv`, and runs the project's own checks on each. The record of both levels comes from passing sign-off runs (runs record_rfc and lanes2_02). The two-lane build passes every sign-off check; its full load of 63.3% of the four-lane block's misses the 60% target after three attempts and stands in `signoff/pending`, which the own power check prints as open.
+**Release 1.3 is commit 14598f9, with the bench fix of commit 0b91f58.** From a clean checkout of 14598f9 with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt both levels from synthesis to GDS, signed each off with the release bars and its figures compared with `runs/signoff.csv`, and ran the own checks on each (run release_1.3). The four-lane block gave SIGNOFF PASS (30 passed, record 24 of 24) and every own check passed; its DEF equals release 1.2's. The two-lane build passed every check but mutants: at the release bar only the own bench counts, and it caught 25 of 30 mutants, one short of 85%, because no main run masked antenna 1. Commit 0b91f58 adds such a session to `test=sessions`, and `signoff run signoff/rfc_lanes2.toml --release` on the same two-lane layout then gave SIGNOFF PASS (30 passed, record 24 of 24). A clean-checkout run of both levels on that commit has not been made yet. The two-lane own checks all passed, with its full load of 63.3% of the four-lane block's printed as open: it misses the 60% target after three attempts and stands in `signoff/pending`.
 
 | figure | four lanes (release 1.2) | two lanes |
 |---|---|---|
