@@ -32,3 +32,5 @@ lanes2_02_a3,2026-12-25,6_final,,,,0,,,lane 0 ACC0 and estimator gated too; full
 lanes2_02_a4,2026-12-25,6_final,,,,0,0,,a3 with chains started at an early flop; full load 63.3% idle 9.4% two-antenna 91.2%; SLVT 5.7%; gated 98.3%
 record_rfc,2026-12-25,6_final,21.1,0.0,10.2,0,0,10503,four-lane release 1.2 layout signed off again with --record: SIGNOFF PASS 29 passed; figures equal the earlier record
 record_lanes2,2026-12-25,6_final,24.6,0.0,9.8,0,0,8694,two-lane release layout (a4) with --record: SIGNOFF PASS rfc_lanes2 29 passed; faults 6 of 6; IR 0.54%; total 42.4 mW
+release_1.3,2026-12-25,6_final,21.1,0.0,10.2,0,0,10503,clean checkout of 14598f9 with --release; rfc SIGNOFF PASS 30 record 24 of 24 own checks pass DEF equal to release 1.2; rfc_lanes2 29 passed failed mutants 25 of 30 by own bench; own checks pass with full load 63.3% open
+release_1.3_lanes2,2026-12-25,6_final,24.6,0.0,9.8,0,0,8694,commit 0b91f58 (session without antenna 1 in test=sessions) in the working tree on the same two-lane DEF; --release SIGNOFF PASS rfc_lanes2 30 passed record 24 of 24
