@@ -98,8 +98,7 @@ The four-lane block's idle figure is against the four-lane full load, as the spe
 - **No clean-checkout release run of both levels on commit 0b91f58 yet.** The two-lane release sign-off passed on that commit in the working tree, on the layout of the clean run (run release_1.3).
 - **Two-lane full load: 63.3% of the four-lane full load (12.77 mW against 20.16 mW), against 60%.** Three attempts were made (run lanes2_02): branches open while busy (64.9%), lane 1 and accumulators 1 to 3 by pass (65.7%, on a layout whose clock tree came out 0.4 mW larger), and every lane, accumulator and the estimator by pass or run (63.2%; 63.3% on the release layout, whose scan chains start at an early flop). The work scales with the longer workload window by 0.586, and the trees above the stage gates of the shared units, the ungated flops and the fragment buffer's SRAM clocks run in every cycle. With this design's idle floor even perfect gating of the rest would give about 59.8%. The item stands in `signoff/pending`, and the own power check prints it as open.
 - The two-lane views build, but their port-budget comparison fails on one arc group: the Liberty model of `cfg_rdata[15]` leaves 16.4 ps less hold margin at SS (7.7 ps at FF) than the timer, which removes that much common clock path with the reference register, more than the comparison allows. The model is the pessimistic side. The cause in the clk_cfg tree of this layout is not found.
-- The clock tree's power varies by about 0.4 mW between layouts of nearly the same netlist (runs lanes2_02 and cts_03), and hold buffers by more than a thousand. The cause is not found.
-- Sessions that narrow a case's mask (1011, 0101, 1001 in `test=mask_change`) are checked against the case's CIR with the masked antennas cleared and against the bench's own detector rule, not against the reference model, since no case file holds those masks.
+- The clock tree's power varies by about 0.4 mW between layouts of nearly the same netlist (runs lanes2_02 and cts_03), and hold buffers by more than a thousand. The tree builder leaves each gated branch a few ps off, with a sign that changes with every placement. Wide register copies between sibling gates and SRAM inputs whose clock advance sits on their hold edge turn that into 30 to 250 buffers a bus, and the two hold repairs leave these endpoints a median 27 to 35 ps above the margin (run clock_variance_01). No remedy was tried, since each would change both signed-off layouts.
 - The four-lane items of release 1.2 stay as they were: the two-lane ratio of 57.04% against the aim of 57%, four-lane power 0.23 mW above release 1.1, clk_core insertion of 365 to 464 ps at SS, and the SRAM clocks of ACC0, FB0 and FB2 58, 48 and 52 ps ahead of their flops rather than 60 (release 1.2 below).
 - Static IR is fed over all M9 straps of each block; the chip's bump pitch is not modelled.
 
