@@ -72,7 +72,7 @@ Timing models
 - ``rfc_top.spef`` is extracted from the final layout with the platform's rules, as the sign-off extracts it, and serves SS and FF alike. Timed flat from the netlist, this SPEF and the SDC of each mode, one corner at a time, the block gives the sign-off's worst slacks within 0.5 ps (run views_02). The chip's timer must time the inputs of a gate one by one, as OpenSTA does. A timer that counts inputs carrying one signal as switching together added 23 ps to one lane path once ``scan_en`` was held at 0, and read -2.5 ps of setup at SS there (run views_01).
 - ``fakeram_256x128`` has a typical-corner timing model only, which the constraints derate by 10%. Every timing figure of the block that passes through an SRAM is therefore an estimate, in the sign-off reports as in the views. The header of each Liberty file lists the ports whose arcs pass through an SRAM, or states that none do.
 
-``port_budgets.txt`` gives, for every port and both corners, the setup and hold arcs at zero input slew and 10 fF of load, the slack that each arc leaves at its budget (west 380 ps and east 470 ps on clk_core, north 1.8 ns on clk_cfg, scan ports as in the SDC) and the timer's own slack at that port in the same session. The two slacks must agree, apart from the clock reconvergence credit that the timer gives and a model cannot hold, and every setup budget must be met, or ``make views`` fails. Where the hold arc of an input is longer than its 0 ps minimum budget allows, the file lists the port group with the amount. The sign-off constraints cover such an input with the delay of the ``BUFx4_ASAP7_75t_R`` that drives every input, so the chip must put at least that delay in front of each input listed.
+``port_budgets.txt`` gives, for every port and both corners, the setup and hold arcs at zero input slew and 10 fF of load, the slack that each arc leaves at its budget (west 380 ps and east 470 ps on clk_core, north 1.8 ns on clk_cfg, scan ports as in the SDC) and the timer's own slack at that port in the same session. The two slacks must agree within 1 ps, apart from the clock reconvergence credit that the timer gives and a model cannot hold, and every setup budget must be met, or ``make views`` fails. The credit is at most the early-late spread of the clock at the reference register. Where the hold arc of an input is longer than its 0 ps minimum budget allows, the file lists the port group with the amount. The sign-off constraints cover such an input with the delay of the ``BUFx4_ASAP7_75t_R`` that drives every input, so the chip must put at least that delay in front of each input listed.
 
 Scan chains
 ~~~~~~~~~~~
@@ -299,4 +299,6 @@ The die is 236.882 x 148.861 um (35,262 um2) and the core is 1.08 to 235.764 um 
      - 0.54%, 3.8 mV (run release_1.3)
 
 The lanes, the accumulators and the estimator run on clocks that are gated by their passes and runs, so the clock latency of their flops comes through one more gate than the shared units', as for the four-lane block's antenna branches. The chip's clock tree should be balanced to the two-lane views, not the four-lane ones.
+
+The two-lane views were built from the release layout and read back within 0.8 ps of the sign-off at SS and FF in both modes (run release_1.3). Their clk_cfg reference register is the ``cfg_rdata[15]`` register itself, so the timer gives that port the whole 16.4 ps spread of its clock as reconvergence credit at SS (7.7 ps at FF). The Liberty arcs of ``cfg_rdata`` are that much pessimistic against the block's own timing, with 124.0 ps of hold margin at SS left all the same.
 

@@ -1,14 +1,110 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit 14598f9. A clean clone of it under ``/work``, with ``build/`` linked
-to an empty folder, ran ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from 02:25. For
-each level in turn it synthesized the RTL, built the layout to GDS with its ECO stage, ran
-the whole sign-off with the release bars and its figures compared with
-``runs/signoff.csv``, and then ran the own checks on the same layout.
+Release 1.3 is commit 713dae0. A clean clone of it under ``/work``, with ``build/`` linked
+to an empty folder and an empty HOME, ran ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`` from 05:26 and exited 0 after 94 minutes. For each level in turn
+it synthesized the RTL, built the layout to GDS with its ECO stage, ran the whole sign-off
+with the release bars and its figures compared with ``runs/signoff.csv``, and then ran the
+own checks on the same layout.
 
-Four-lane block
----------------
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1465 s
+   PASS  faults       4 of 4 items passed, 102 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  mutants      2 of 2 items passed, 1068 s
+   PASS  faults       6 of 6 items passed, 166 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rfc_lanes2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Both final DEFs equal those of the recorded runs byte for byte: the four-lane one is
+release 1.2's (sha256 0773f76e030eea04...) and the two-lane one is run lanes2_02's
+attempt a4 (8099fd62fca5562c...). Each build has four mutant survivors of the 30 drawn and
+one of the control draw, at the same RTL lines in both: the sequencer's ``frag_done`` load
+of ``pend_final``, the reset term of ``u_cg_window_old``, bit 11 of the estimator's
+saturation compare, the mask term of ``u_out.g_antenna[3].u_cg_low`` and the reset term of
+``u_cg_triple``. Each matches a reason in ``tb/README.rst``.
+
+Own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - four lanes
+     - two lanes
+   * - scan shift
+     - 16 chains, 2,338 cycles
+     - 16 chains, 2,032 cycles
+   * - four-state and random-start reset runs
+     - pass, 0 unknown control outputs
+     - pass, 0 unknown control outputs
+   * - SLVT cells
+     - 7.3% of 67,898
+     - 5.7% of 55,742
+   * - flops behind clock gates
+     - 98.0% of 11,632
+     - 98.3% of 10,089
+   * - full load
+     - 20.16 mW
+     - 12.77 mW, 63.3% of four-lane, open (limit 60%)
+   * - two lanes or two antennas
+     - 11.50 mW, 57.0% of full load
+     - 11.64 mW, 91.2% of its own full load
+   * - idle
+     - 1.63 mW, 8.1%
+     - 1.20 mW, 9.4% of its own full load
+   * - clk_core insertion at SS, every sink
+     - 365.2 to 464.2 ps
+     - 361.0 to 516.2 ps
+   * - final netlist against RTL
+     - EQUIVALENT
+     - EQUIVALENT
+
+The two-lane full load stands in ``signoff/pending``, so the power check prints it as open
+and passes. It is the one target of the release that is missed.
+
+After the run the clone was brought to commit 9f77ddd, whose changes reach none of the
+files that ``make signoff`` reads, and ``make views`` and ``make views-check`` ran for both
+levels on the layouts above. Both passed. The port-budget comparison now allows the
+model 1 ps beyond the reconvergence credit, as it already did below it (commit f0d80e9).
+The two-lane ``cfg_rdata[15]`` register is the clk_cfg reference register itself, so the
+timer's credit there is the reference's whole early-late spread (16.36 ps at SS), and the
+model read 0.12 ps over it. Read-back against the sign-off, worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - four lanes
+     - two lanes
+   * - func SS setup
+     - 20.9 (sign-off 21.1)
+     - 24.6 (24.6)
+   * - func SS hold
+     - 21.2 (21.3)
+     - 19.7 (19.7)
+   * - func FF setup
+     - 219.9 (220.4)
+     - 222.2 (221.4)
+   * - func FF hold
+     - 10.3 (10.2)
+     - 9.8 (9.8)
+
+In shift mode the setup read back as the sign-off gave it and the hold as in func. The LEF cells are ``rfc_top``
+(247.428 x 155.453 um) and ``rfc_lanes2`` (236.882 x 148.861 um).
+
+First release run (commit 14598f9)
+----------------------------------
+
+An earlier clean clone, of commit 14598f9, ran the same command from 02:25 and took 117
+minutes. It is kept here for what it found.
+
+Four-lane block, commit 14598f9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -22,8 +118,8 @@ and idle 8.1% of four-lane power, the clock report (clk_core 365.2 to 464.2 ps a
 the final netlist EQUIVALENT. The final DEF equals release 1.2's byte for byte (sha256
 0773f76e030eea04...).
 
-Two-lane build
---------------
+Two-lane build, commit 14598f9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -69,8 +165,8 @@ DEF), ``signoff run signoff/rfc_lanes2.toml --release`` then passed:
 Survivor 7 is caught now; survivors 5, 17, 23 and 27 (all) and 90 and 95 (control) remain,
 each with its reason in ``tb/README.rst``. The four-lane bench, coverage and mutants were run
 again on the new bench without the release bar: 86.7% of the mutants by the own bench
-alone, coverage 99.9% and 99.7%. This is not a clean-checkout run of both levels, which
-the release asks for; that run is still to be made on the current commit.
+alone, coverage 99.9% and 99.7%. The clean-checkout run of both levels above, on commit
+713dae0, includes this fix.
 
 Own checks of the two-lane build:
 
@@ -82,8 +178,8 @@ EQUIVALENT all passed. The power check gave a full load of 63.3% of the four-lan
 full load, and the session of antennas 0 and 1 91.2%. ``make signoff`` exited 2, on the
 two-lane sign-off's verdict alone. The run took 117 minutes.
 
-CI and views
-------------
+CI and views, commit 14598f9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``.ci/run`` passed on a clean clone of commit ef6a5cf with an empty HOME in 36 minutes,
 with three cores for each level beside other runs. The later commits change the restitch
@@ -92,7 +188,6 @@ CI builds, which stops at placement, but CI was not run again on the last commit
 
 The two-lane views (``rfc_lanes2.*``), built from the same layout in the working tree, read
 back within 0.8 ps of the sign-off at SS and FF in both modes (``make views-check
-LEVEL=rfc_lanes2``). Their port-budget comparison fails on ``cfg_rdata[15]``, where the
-model leaves 16.4 ps less hold margin at SS than the timer, so ``make views
-LEVEL=rfc_lanes2`` stops at ``port_budgets.txt``. The four-lane views were not rebuilt in
-the release clone; the layout is release 1.2's, whose views passed.
+LEVEL=rfc_lanes2``). Their port-budget comparison failed on ``cfg_rdata[15]``, where the
+model left 16.4 ps less hold margin at SS than the timer. That is the case now covered by
+commit f0d80e9, above.

@@ -35,3 +35,5 @@ record_lanes2,2026-12-25,6_final,24.6,0.0,9.8,0,0,8694,two-lane release layout (
 release_1.3,2026-12-25,6_final,21.1,0.0,10.2,0,0,10503,clean checkout of 14598f9 with --release; rfc SIGNOFF PASS 30 record 24 of 24 own checks pass DEF equal to release 1.2; rfc_lanes2 29 passed failed mutants 25 of 30 by own bench; own checks pass with full load 63.3% open
 release_1.3_lanes2,2026-12-25,6_final,24.6,0.0,9.8,0,0,8694,commit 0b91f58 (session without antenna 1 in test=sessions) in the working tree on the same two-lane DEF; --release SIGNOFF PASS rfc_lanes2 30 passed record 24 of 24
 clock_variance_01,2026-12-25,4_cts and 6_final,,,,,,,measured earlier layouts (c1 d1 a1 a3 a4 b2 and two-lane attempts 2 and 3): hold buffers follow the tree builder's per-branch offsets on wide copy buses and SRAM inputs; repairs leave a median 37 to 45 ps hold slack at FF against 10
+release_1.3_713dae0,2026-12-25,6_final,21.1,0.0,10.2,0,0,10503,clean checkout of 713dae0 with --release in 94 min; rfc SIGNOFF PASS 30 record 24 of 24; own checks pass; DEF equal to release 1.2; views rebuilt at 9f77ddd and read back within 0.5 ps
+release_1.3_713dae0_lanes2,2026-12-25,6_final,24.6,0.0,9.8,0,0,8694,same run; rfc_lanes2 SIGNOFF PASS 30 record 24 of 24; own checks pass with full load 63.3% open; DEF equal to lanes2_02 a4; views port budgets pass and read back within 0.8 ps

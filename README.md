@@ -10,7 +10,7 @@ The routed four-lane block is 247.4 x 155.5 um. The SRAMs stand in one row acros
 
 Release 1.3 adds the two-lane build beside the four-lane block, and both build and sign off from one checkout with one flow. The four-lane block is release 1.2's: its synthesis netlist and its final DEF are byte for byte those of release 1.2 (runs lanes2_01 and release_1.3), and its figures below are release 1.2's, re-recorded from a passing sign-off run.
 
-**Release 1.3 is commit 14598f9, with the bench fix of commit 0b91f58.** From a clean checkout of 14598f9 with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt both levels from synthesis to GDS, signed each off with the release bars and its figures compared with `runs/signoff.csv`, and ran the own checks on each (run release_1.3). The four-lane block gave SIGNOFF PASS (30 passed, record 24 of 24) and every own check passed; its DEF equals release 1.2's. The two-lane build passed every check but mutants: at the release bar only the own bench counts, and it caught 25 of 30 mutants, one short of 85%, because no main run masked antenna 1. Commit 0b91f58 adds such a session to `test=sessions`, and `signoff run signoff/rfc_lanes2.toml --release` on the same two-lane layout then gave SIGNOFF PASS (30 passed, record 24 of 24). A clean-checkout run of both levels on that commit has not been made yet. The two-lane own checks all passed, with its full load of 63.3% of the four-lane block's printed as open: it misses the 60% target after three attempts and stands in `signoff/pending`.
+**Release 1.3 is commit 713dae0.** From a clean checkout with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt both levels from synthesis to GDS, signed each off with the release bars and its figures compared with `runs/signoff.csv`, and ran the own checks on each, in 94 minutes (run release_1.3). Both gave SIGNOFF PASS (30 passed, record 24 of 24), and every own check passed, the two-lane power check with one item open. The four-lane DEF equals release 1.2's and the two-lane DEF that of its recorded run. The one missed target is the two-lane full load of 63.3% of the four-lane block's, against 60% after three attempts, which stands in `signoff/pending` and is printed as open. The views of both blocks were built from these layouts and read back within 0.8 ps of the sign-off. Later commits change only documents, run records, a model test, analysis scripts and the views' port-budget comparison. An earlier release run, of commit 14598f9, had found a mutant that the two-lane bench missed; commit 0b91f58 fixed the bench.
 
 | figure | four lanes (release 1.2) | two lanes |
 |---|---|---|
@@ -95,9 +95,7 @@ The four-lane block's idle figure is against the four-lane full load, as the spe
 
 ## Open items
 
-- **No clean-checkout release run of both levels on commit 0b91f58 yet.** The two-lane release sign-off passed on that commit in the working tree, on the layout of the clean run (run release_1.3).
 - **Two-lane full load: 63.3% of the four-lane full load (12.77 mW against 20.16 mW), against 60%.** Three attempts were made (run lanes2_02): branches open while busy (64.9%), lane 1 and accumulators 1 to 3 by pass (65.7%, on a layout whose clock tree came out 0.4 mW larger), and every lane, accumulator and the estimator by pass or run (63.2%; 63.3% on the release layout, whose scan chains start at an early flop). The work scales with the longer workload window by 0.586, and the trees above the stage gates of the shared units, the ungated flops and the fragment buffer's SRAM clocks run in every cycle. With this design's idle floor even perfect gating of the rest would give about 59.8%. The item stands in `signoff/pending`, and the own power check prints it as open.
-- The two-lane views build, but their port-budget comparison fails on one arc group: the Liberty model of `cfg_rdata[15]` leaves 16.4 ps less hold margin at SS (7.7 ps at FF) than the timer, which removes that much common clock path with the reference register, more than the comparison allows. The model is the pessimistic side. The cause in the clk_cfg tree of this layout is not found.
 - The clock tree's power varies by about 0.4 mW between layouts of nearly the same netlist (runs lanes2_02 and cts_03), and hold buffers by more than a thousand. The tree builder leaves each gated branch a few ps off, with a sign that changes with every placement. Wide register copies between sibling gates and SRAM inputs whose clock advance sits on their hold edge turn that into 30 to 250 buffers a bus, and the two hold repairs leave these endpoints a median 27 to 35 ps above the margin (run clock_variance_01). No remedy was tried, since each would change both signed-off layouts.
 - The four-lane items of release 1.2 stay as they were: the two-lane ratio of 57.04% against the aim of 57%, four-lane power 0.23 mW above release 1.1, clk_core insertion of 365 to 464 ps at SS, and the SRAM clocks of ACC0, FB0 and FB2 58, 48 and 52 ps ahead of their flops rather than 60 (release 1.2 below).
 - Static IR is fed over all M9 straps of each block; the chip's bump pitch is not modelled.
