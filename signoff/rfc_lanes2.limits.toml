@@ -77,3 +77,9 @@ max = 1400
 figure = "report_cycles_at_two_lanes"
 value = "bench_max_report_cycles"
 max = 1400
+
+# Outline fixed at the two-lane RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 35200
+max = 35300
