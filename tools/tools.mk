@@ -5,6 +5,21 @@ PNR_EXE    = /usr/local/bin/laypnr
 PNR        = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES)
 EQ_TOOL    = eqcheck
 
+# CLOCK TREE
+# flow/cts.tcl sources this script after the tree is built, to even out its branches.
+export CLOCK_TREE_TUNE_TCL ?= $(abspath tools/clock_tune.tcl)
+
+# HOLD REPAIR
+# Options of the router's hold repair at the tree step and after global routing. By default
+# it also pads ends that already meet the margin; -hold_missed_only keeps nothing in hand
+# there, so buffers go only to ends that miss HOLD_SLACK_MARGIN.
+export HOLD_REPAIR_ARGS ?= -hold_missed_only
+
+# Options of the setup repair after global routing. There, by default, all cells are sized
+# together for slack and area, also on paths that meet, which speeds up short paths and the
+# tree step's hold buffers; -few_cells changes only the cells of failing paths.
+export GLOBAL_ROUTE_REPAIR_ARGS ?= -few_cells
+
 # Timer settings under which laypnr times as the sign-off does (hand-off views)
 PNR_SIGNOFF_TIMER = tools/signoff_timer.tcl
 
