@@ -48,7 +48,7 @@ include scripts/checks.mk
 # LAYOUT
 FLOW_HOOKS := flow/common.mk $(FLOW_CONFIG) flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
   flow/pdn.tcl flow/layer_rc.tcl flow/scan_stitch.tcl flow/port_buffers.tcl $(wildcard constraints/*.sdc)
-CTS_HOOKS  := flow/cts_pre.tcl flow/cts.tcl flow/scan_restitch.tcl
+CTS_HOOKS  := flow/cts_pre.tcl flow/cts.tcl flow/sram_clocks.tcl flow/scan_restitch.tcl $(CLOCK_TREE_TUNE_TCL)
 
 # Flops without a scan twin, negative-edge flops and latches stay out of repair too.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DHLx* DLLx*

@@ -5,6 +5,8 @@
 #   OUT.flops.txt  flop gate gate_level leaf levels_below_gate arrival_ps
 #   OUT.gates.txt  gate icg_clk_arrival icg_out_arrival levels_above tree_cells_below flops
 #   OUT.holds.txt  hold launch capture launch_gate capture_gate launch_arr capture_arr pin
+# Arrivals are the early ones (rise, as hold sees them); ARRIVAL=max gives the late ones, as
+# insertion delay is quoted.
 
 source [file join [file dirname [info script]] .. load_design.tcl]
 # Port budgets follow the tree only when the constraints know it is built (as flow/cts.tcl).
@@ -34,7 +36,8 @@ proc output_net {inst} {
 proc arrival {inst pin} {
   set p [get_pins -quiet [plain [$inst getName]]/$pin]
   if {$p eq ""} { return nan }
-  set a [get_property $p arrival_min_rise]
+  set kind [expr {[info exists ::env(ARRIVAL)] && $::env(ARRIVAL) eq "max" ? "max" : "min"}]
+  set a [get_property $p arrival_${kind}_rise]
   if {$a eq "" || abs($a) > 1e20} { return nan }
   return [format %.2f $a]
 }
