@@ -264,3 +264,78 @@ The two-lane build's sections of the plan and the interface specification were r
      - The plan uses the fixed numbers, 24.5 um columns and 34.6 um strips.
      - the floorplan check in CI
 
+
+Sixth review
+------------
+
+The clock-tree remedies of release 1.4 (tree tuning, the choice of each SRAM clock net, one hold repair after global routing without padding, and the insertion-delay targets by level) were read in the plan by one reader who had only the requirements and the plan. The reader worked a copy bus whose two gates open in different cycles, an SRAM read whose clock advance moves, a scan shift between registers that the tuning moved, the port registers' arrival against the sign-off's bound, and the clock power with antennas 2 and 3 masked. The true sibling copies, the SRAM read path and its cycle counts, scan shift with every gate open, the port budgets and the four-lane power targets came out without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - For ACC1 to ACC3, ``written_high`` to the detector's taps and the read data to the output's high half cross from the antenna branch to the upper tree. Their clock paths part above the antenna gate, so the 5% derate costs them about 12 ps of hold at FF against about 5 ps between siblings, on 384 ends.
+     - medium
+     - The plan names these two buses as copies across the antenna branch. Their hold buffers are counted by gate pair.
+     - run clock_tree_01 (hold buffers by gate pair on two placements)
+   * - W2
+     - The tuning keeps a round only where the worst slack of the clock does not get worse, which cannot see the branch offsets of the copy buses. The plan said both "in rounds" and "once".
+     - medium
+     - The plan says that the tuning is one call of up to two rounds. A tuning judged by the total slack of failing ends was tried and made the same rounds. The spread of the count is measured on a second placement.
+     - run clock_tree_01 (repeatability layout)
+   * - W3
+     - The new text allowed any net above the SRAM's flops. A net below a channel register's stage gate would stop the SRAM clock whenever that gate is shut, and a write would be lost without any timing failure.
+     - high
+     - Candidates are only nets of the ungated branch above the SRAM's ungated channel flops, up to the port or the accumulator's antenna gate, as the hanging script already does (``ungated_branch`` returns nothing for a gated flop). The plan states it.
+     - the per-SRAM table of the tree step log (run clock_tree_01), and the sign-off's gatesim (every bench run on the final netlist) and equiv (each register's and macro's clock) checks
+   * - W4
+     - The plan's advance range (55 to 130 ps at SS) was not tied to the hold rule, "450 ps on every candidate" was true only of the chosen nets, and "the most setup slack into or out of the SRAM" was undefined.
+     - medium
+     - The rule takes the largest of the smaller of write and read setup slack among the nets with 10 ps of hold, and it now also holds the read data's hold out of the SRAM to the margin. The figures are quoted for the chosen nets.
+     - the per-SRAM table (run clock_tree_01), hold buffers on SRAM paths by class
+   * - W5
+     - With one hold repair and no padding, many ends sit just above the 10 ps margin, and the margin rests on the worst end of release 1.1. A resized driver in the setup repair can also cut a padded short path.
+     - medium
+     - Setup is repaired first and hold last in the same call, at both corners. The gap from the global-route estimate to the sign-off was measured per end on the release 1.4 layout.
+     - run clock_tree_01 (12.4 ps on one SS scan end), sign-off hold at FF and SS
+   * - W6
+     - The plan gave the port bound as "30 ps (5% of the period)", and the tuning moves stage gates by about 50 ps without looking at the port registers.
+     - medium
+     - The plan quotes the sign-off's bound (5% of the period or 30 ps for ASAP7) and says which port registers are gated.
+     - the sign-off's clocks check on the tuned layouts
+   * - W7
+     - The tuning puts faster cells into the upper tree, which runs every cycle, and no power figure was given for it.
+     - medium
+     - Clock power is measured on the tuned layouts of both levels.
+     - run clock_tree_01 (power breakdown by class), the power ratios
+   * - W8
+     - The antenna gate enable was said to gain about 150 ps of latency difference. The insertion table gives 230 to 290 ps.
+     - low
+     - The plan uses the table's figures.
+     - the sign-off's setup at SS
+   * - W9
+     - The floorplan section still said the advance is sized by hold at FF alone, and ACC0 of the two-lane build also sits below an antenna gate.
+     - low
+     - The floorplan section points to the new rule, and the rule names the accumulator's antenna gate wherever it has one.
+     - the two-lane per-SRAM table (run clock_tree_01)
+   * - W10
+     - The plan did not say whether the chains are restitched before or after the tuning.
+     - low
+     - The plan gives the order: build, tune, hang the SRAM clocks, restitch, repair setup, and repair hold after global routing.
+     - the scan shift simulation (own check), hold at FF and SS in shift
+   * - W11
+     - The insertion targets bounded medians but asked for every flop at 420 ps, and the release 1.3 figures and the tuning were cited to one run.
+     - low
+     - The table gives release 1.3 and release 1.4 in columns of their own, with the stage-gate bound as a maximum.
+     - the clock report (own check), run clock_tree_01
+   * - W12
+     - The SRAM figures come from its typical-only view and were not marked as estimates.
+     - low
+     - The plan marks them as estimates.
+     - this review

@@ -617,9 +617,9 @@ The mask is the snapshot of ``LANE_MASK`` (a clk_core register, written through 
 
 The snapshot register ``cfg_mask`` now has a reset, to 0001. Without it the gates would run on an unknown enable after power-up. After a core reset every antenna gate is open while the reset is applied, and the lanes and accumulators take their reset values. The stage gates below are open during the reset as well, since the reset is ORed into their enables. Once the synchronizer releases, the three gates shut until the next fragment 0 opens those of its session. A core reset in mid-session therefore leaves the lanes and accumulators reset and stopped, which is what the session abandon asks for. The accumulators' SRAMs keep their contents, as before.
 
-The SRAM clock of ACC1 to ACC3 is hung below its antenna gate, so it stops with the antenna. The hanging script (``flow/cts.tcl``) follows the ungated branch above the channel flops up to the first gate and accepts an antenna gate as the top of that branch. ACC0 and the fragment buffer SRAMs hang on the ungated tree as before.
+The SRAM clock of ACC1 to ACC3 is hung below its antenna gate, so it stops with the antenna. The hanging script (``flow/cts.tcl``) follows the ungated branch above the channel flops up to the first gate and accepts an antenna gate as the top of that branch. ACC0 and the fragment buffer SRAMs hang on the ungated tree.
 
-The enable is launched from ``cfg_mask``, whose flop is clocked at a leaf of the tree, and captured at the antenna gate, which is clocked near the top. The path gets the difference of the two latencies (about 150 ps at SS) on top of its own delay and still has more than half a period to spare. Hold on that path gains the same difference.
+The enable is launched from ``cfg_mask``, whose flop is clocked at a leaf of the tree, and captured at the antenna gate, which is clocked near the top. The path gets the difference of the two latencies (about 230 to 290 ps at SS on release 1.3) on top of its own delay and still has more than half a period to spare. Hold on that path gains the same difference.
 
 The gating watch finds the antenna gates by their path (``.dut.g_antenna[N].``). Its mask follows the snapshot as the gates do: it takes the session's mask at the edge where the snapshot's own clock gate opens, and it checks that each fragment 0 is snapshot after its acceptance at the port and before its fourth tap, and that no snapshot comes without a fragment 0 waiting. A fragment 0 can wait in the input buffer while the old session finishes, and the old session's antennas are still busy then. The watched run ``mask_change`` sends five sessions back to back, each masking antennas that the one before used (1111, 0011, 1011, 0101, 1001), and a watch that took the mask at port acceptance fails on it.
 
@@ -643,7 +643,7 @@ SDFH has only a QN output, and each flop's scan input takes the previous flop's 
 Clock tree
 ----------
 
-clk_core enters at the middle of the south edge, under the SRAM row, so that the tree starts equally far from both halves. The SRAM clock pins are taken off the clock net before the tree is built (``flow/cts_pre.tcl``), the tree builder builds the tree from the placed sinks, and each SRAM clock pin then gets a buffer of its own beside the pin, fed from the net of the register tree that brings it nearest to 60 ps ahead of the mean of the flops that drive the SRAM at SS (``flow/cts.tcl``). For ACC1 to ACC3 that net lies below the antenna gate.
+clk_core enters at the middle of the south edge, under the SRAM row, so that the tree starts equally far from both halves. The SRAM clock pins are taken off the clock net before the tree is built (``flow/cts_pre.tcl``), and the tree builder builds the tree from the placed sinks. The built tree is then evened out (below), and each SRAM clock pin gets a buffer of its own beside the pin, hung on a net of the register tree above the flops that drive the SRAM (``flow/cts.tcl``). For ACC1 to ACC3 that net lies below the antenna gate.
 
 The structure is set by the gates rather than by the tree builder's settings:
 
@@ -665,7 +665,74 @@ The structure is set by the gates rather than by the tree builder's settings:
 
 Without the antenna gates the upper tree served 256 gates, 316 ungated flops and 8 SRAM buffers with 280 buffers (1.18 mW at the tree step, placement estimate). With them it has 114 buffers and 0.72 mW, in every activity run (run cts_03). The tree builder keeps its own cluster and cell choices. Clusters sized from the sink density (32 flops within 25 um, from a median gate of 44 flops over 17.5 um at 0.33 flops per um2), weaker leaf or tree cells and a skew bound of 20 ps were each tried, and each gave more buffers or more hold buffers (run cts_03).
 
-The target insertion delay at SS is 390 to 420 ps at the flops (estimate at the tree step, 389 to 421 ps reached in run signoff_04; 365 to 464 ps extracted, SRAM clock pins included), with the lanes and accumulators behind their antenna gates inside the range of the shared units: mean arrival by unit lies within 15 ps of the others at SS and 20 ps at FF (run cts_03). Hold repair in layout keeps a margin of 10 ps at FF, because the layout's FF hold read 1 ps above the sign-off's on release 1.1. The port registers at the west and east edges are on the upper tree, and the sign-off holds their arrivals within 30 ps (5% of the period) of their mean at every corner. clk_cfg has a tree of its own of about 100 ps.
+Hold repair and branch balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layouts of nearly the same netlist had come out with 1,700 to 3,300 hold buffers. Run clock_variance_01 traced this to three causes, and each has its own remedy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause (run clock_variance_01)
+     - remedy
+   * - The tree builder leaves each gated branch a few ps off its target, with a sign that changes with every placement (standard deviation of the branch means 5 to 8 ps at FF). Wide register copies between gates fail hold at FF even without skew, so a few ps of offset moves a bus by 30 to 150 buffers.
+     - The tree is tuned once after it is built. The copies stay under their own gates (below).
+   * - The SRAM has a flat 50 ps hold at both corners. An SRAM clock 60 ps ahead of its flops at SS is only about 30 ps ahead at FF, so an SRAM near that target got 100 to 250 buffers on its inputs.
+     - Each SRAM clock net is chosen by the SRAM's own hold and setup slack, not by a fixed advance (below).
+   * - Hold was repaired twice, at the tree step on placement estimates and after global routing, and both repairs also padded ends that met the 10 ps margin. Flops with hold buffers ended a median 37 to 45 ps above the margin.
+     - Hold is repaired once, after global routing, and only ends that miss the margin get buffers.
+
+The tree step runs in this order: the tree is built, tuned, the SRAM clocks are hung on it, the scan chains are restitched by clock arrival, and setup is repaired. Hold is repaired after global routing.
+
+The wide register copies are the skid to head registers of the input buffer, ``written_high`` of each accumulator to the detector's tap registers, SRAM read data to the output's high half, the output's high half to its low half, and ingest to the fragment buffer's write data. Three of them, and both copies of ACC0, run between sibling gates of the upper tree. For ACC1 to ACC3 the other two cross from the antenna branch to the upper tree, so their clock paths part above the antenna gate and the 5% derate falls on about 230 ps of unshared tree at SS (about 12 ps of hold at FF, against about 5 ps between siblings). Both kinds keep hold buffers on layouts where the capture branch lands later than the launch branch, 605 on the release 1.4 layout and 271 on a second placement of the same netlist (run clock_tree_01).
+
+None of the copies moves under one gate. The two gates of each pair open on different conditions (for example the skid gate when a beat must wait and the head gate when the head takes one, or ``write_valid`` of the accumulator and ``capture`` of the detector). Under a shared gate the capture register would either load in cycles where its own stage takes nothing, or need a recirculating mux on every bit, which costs more area and power than the buffers. The timer checks hold on every edge of both branches whatever their enables, so the copies are timed as if both gates were always open, and the remedy acts on the tree and the repair.
+
+The tuning is one call of the router's own tree repair. It makes up to two rounds, and a round is kept only where the worst slack of its clock does not get worse. On the four-lane placement it took the skew estimate of clk_core from 59.0 to 45.9 ps and moved the stage gates' clock arrival about 50 ps earlier, mostly by faster cells in the upper tree (run clock_tree_01). The whole tree then draws 3.38 mW at full load, 2.19 mW in the two-lane run and 1.07 mW idle, against 3.51, 2.27 and 1.16 mW on release 1.2, with the same 808 clock cells.
+
+The SRAM clock net is chosen among the nets of the ungated branch above the SRAM's ungated channel flops (its enable and read-control flops), from those flops up to the port, or up to the antenna gate where the SRAM's accumulator sits below one. A net below any stage gate is never a candidate, so the SRAM sees every edge of its clock. For each candidate the flow times the SRAM's inputs and outputs with the placement's wires. Of the nets that leave at least the 10 ps hold margin before any hold buffer, at both corners, on every SRAM input and on the read data into the channel registers, the one with the largest of the smaller of the write setup slack (into the SRAM) and the read setup slack (out of it) is taken. Where none meets the margin, the one with the most hold slack is taken. The SRAM's read data goes straight into the channel registers and its inputs come straight from them, so setup is far from binding. On the four-lane tree step of release 1.4 the chosen nets put the SRAM clocks 54 to 130 ps ahead of their flops at SS, with 13.8 to 22.2 ps of hold and at least 465 ps of write and 650 ps of read setup slack before repair (run clock_tree_01). These SRAM figures rest on its typical-only timing view and are estimates.
+
+Hold is repaired after global routing with a margin of 10 ps, at both corners, in the same call as setup repair, which runs first. Ends that meet the margin get no padding, and the setup repair at that step changes only the cells of paths that fail, so it does not speed up short paths that met. The margin was set from the 1 ps gap between the layout's worst FF hold and the sign-off's on release 1.1. Without padding many ends sit near the margin, and on the release 1.4 layout the gap reached 12.4 ps on one end at SS (run clock_tree_01).
+
+The port registers at the west and east edges are held by the sign-off to their mean clock arrival at every corner (5% of the period or 30 ps for ASAP7). The west data registers sit behind the input buffer's stage gates, and the handshake flops are ungated. The west registers arrive within a few ps of the clock's mean, so their hold buffers do not come from a late clock. They come from the 0 ps minimum input delay, counted from that mean, against the flop's hold, the 8 ps hold uncertainty and the 10 ps margin. The constraints count the ``BUFx4_ASAP7_75t_R`` that drives every input, so the integration notes keep that demand.
+
+The insertion delay of the four-lane block at SS splits by level as follows, late arrivals on the extracted layouts of releases 1.3 and 1.4 (run clock_tree_01). The upper tree pads the shared units' stage gates to the depth of the antenna branches, and the tuning took about 40 ps out of the tree above the stage gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.3
+     - release 1.4
+     - aim
+   * - port to antenna gates
+     - 176 to 183 ps
+     - 132 to 143 ps
+     - at most 170 ps
+   * - antenna gate
+     - 31 to 39 ps
+     - 30 to 32 ps
+     - at most 40 ps
+   * - stage gates, below an antenna gate or on the upper tree
+     - 311 to 403 ps (median 340 ps)
+     - 267 to 353 ps (median 298 ps)
+     - at most 360 ps
+   * - stage gate
+     - 32 ps median, 43 ps at most
+     - 33 ps median, 45 ps at most
+     - at most 45 ps
+   * - stage gate to flops
+     - 58 ps median, 121 ps at most
+     - 46 ps median, 117 ps at most
+     - median at most 60 ps
+   * - every clk_core flop
+     - 410 to 464 ps
+     - 350 to 405 ps
+     - at most 420 ps
+
+The two-lane build's flops arrive at 416 to 470 ps at SS in release 1.4 (407 to 516 ps in release 1.3), above the aim of 420 ps. Its accumulators sit below antenna gates and its lanes below gates of their own, and the tuning changed no cell threshold on its tree (run clock_tree_01).
+
+clk_cfg has a tree of its own of about 100 ps.
 
 Power
 -----
@@ -692,7 +759,7 @@ The lane mask of the session closes every per-antenna part of a masked antenna f
    * - output
      - the antenna's capture registers, the FIFO half of an antenna pair that is wholly masked, and the output register half of that pair, loaded with zeros once at the start
 
-On the release 1.2 layout the two-lane run takes 57.0% (57.04%) and the idle run 8.1% of the four-lane standard-cell power (20.16 mW at the typical corner, run signoff_04). ``runs/power_01.rst`` breaks the runs down by unit and class, and ``runs/power_02.rst`` the clock tree of release 1.1 by branch, which is where the antenna gates came from. On release 1.1 the branches, gate pins and ungated flops that serve only antennas 2 and 3 drew 0.33 mW in the two-lane run, and the upper tree 1.5 mW in every run. The aim of 57% is missed by 0.04 point, because this layout has 3,324 hold buffers where a layout of the same design had 2,439 and gave 56.3% (run cts_03).
+On the release 1.4 layout the two-lane run takes 56.5% and the idle run 7.7% of the four-lane standard-cell power (19.75 mW at the typical corner, run clock_tree_01), against 57.0% and 8.1% of 20.16 mW on release 1.2 (run signoff_04). ``runs/power_01.rst`` breaks the runs down by unit and class, and ``runs/power_02.rst`` the clock tree of release 1.1 by branch, which is where the antenna gates came from. On release 1.1 the branches, gate pins and ungated flops that serve only antennas 2 and 3 drew 0.33 mW in the two-lane run, and the upper tree 1.5 mW in every run. Release 1.2 missed the aim of 57% by 0.04 point with 3,324 hold buffers. Release 1.4 has 1,375, drawing 0.21 mW at full load against 0.50 mW, and its clock tree draws 3.38 mW against 3.51 mW.
 
 Floorplan
 ---------
@@ -779,7 +846,7 @@ The grid is built by ``flow/pdn.tcl``. Signals route on M2 to M7, and the clock 
 
 The V6 and V8 arrays are spread to cut pitches of 0.078 um and 0.114 um, because the default arrays break the via spacing and GDS wire rules. Static IR drop is not measured yet. Each SRAM is modelled at 1.5 mW while active.
 
-The SRAM clock pins are planned to hang on the register tree about 60 ps ahead of the channel flops that drive them at SS, which is about 30 ps at FF, where the buffers are faster and the SRAM's hold of 50 ps (55 ps with the 10% derate of its typical-only view) is not. The advance pays for most of that hold and adds to the read path. The channels keep room for hold buffers on the rest. The clock tree is not built yet, so none of this is measured.
+The SRAM clock pins hang on the register tree ahead of the channel flops that drive them, on the net chosen by the SRAM's hold and setup slack (Clock tree). The SRAM's hold of 50 ps (55 ps with the 10% derate of its typical-only view) is the same at both corners, while the buffers are about twice as fast at FF.
 
 Size and thresholds
 -------------------
