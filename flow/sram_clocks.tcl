@@ -92,7 +92,8 @@ proc least_of {pins property} {
   return $least
 }
 
-# Hold slack into the SRAM (both corners), setup slack into it and out of it (slow corner).
+# Hold slack into the SRAM and out of it to the read-data registers (the least over both
+# corners), setup slack into it and out of it (slow corner).
 proc sram_slacks {sram} {
   set inputs {}
   set outputs {}
@@ -108,11 +109,12 @@ proc sram_slacks {sram} {
       lappend outputs $pin
     }
   }
-  list [least_of $inputs slack_min] [least_of $inputs slack_max] [least_of $outputs slack_max]
+  set hold [expr {min([least_of $inputs slack_min], [least_of $outputs slack_min])}]
+  list $hold [least_of $inputs slack_max] [least_of $outputs slack_max]
 }
 
 # One row for each net above the SRAM's flops: net, arrival at the SRAM clock pin, advance
-# on the flops' mean, hold slack into the SRAM, setup slack into and out of it. The buffer
+# on the flops' mean, hold slack into and out of the SRAM, setup slack into and out of it. The buffer
 # input is left unconnected.
 proc sram_clock_candidates {sram input pin} {
   set candidates {}
