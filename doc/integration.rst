@@ -213,7 +213,7 @@ Timing assumptions
 
 - Every input is driven by a BUFx4_ASAP7_75t_R, and every output drives 10 fF.
 - The port delays count from the mean arrival of the clock at the block's registers, not at its clock pin, so the chip's clock tree must be balanced to those registers.
-- The SRAM clock pins are planned to hang on the clock tree about 60 ps ahead of the flops that drive them at SS (about 30 ps at FF). This is inside the block and is not built yet.
+- The SRAM clock pins hang on the block's clock tree 54 to 130 ps ahead of the flops that drive them at SS on the four-lane layout of release 1.4, each on the net chosen by the SRAM's hold and setup (run clock_tree_01). This is inside the block and asks nothing of the chip.
 - The register port's crossing is bounded by one clk_core period (943 ps) in both directions, with hold cut, and needs nothing from the chip.
 
 Power
@@ -229,37 +229,37 @@ Standard-cell power comes from three gate-level runs of the top-level testbench 
      - measured
    * - four-lane full load, standard cells
      - none
-     - 20.16 mW (run signoff_04, own checks)
+     - 19.75 mW (run signoff_05, own checks)
    * - two active lanes, standard cells
      - at most 60% of four-lane full load
-     - 11.50 mW, 57.0% (run signoff_04, own checks)
+     - 11.16 mW, 56.5% (run signoff_05, own checks)
    * - idle (clock running, no fragment), standard cells
      - at most 15% of four-lane full load
-     - 1.63 mW, 8.1% (run signoff_04, own checks)
+     - 1.52 mW, 7.7% (run signoff_05, own checks)
    * - whole block at the workload, SRAMs included
      - none
-     - 54.1 mW, of which 35.5 mW in the SRAMs (run signoff_04)
+     - 53.8 mW, of which 35.5 mW in the SRAMs (run signoff_05)
    * - each SRAM while active, for IR analysis
      - 1.5 mW (model)
      - none
    * - static IR drop, per rail
      - at most 2%
-     - 0.51%, 3.6 mV (run signoff_04)
+     - 0.51%, 3.6 mV (run signoff_05)
 
 ``runs/power_01.rst`` breaks the three runs down by unit and class, and ``runs/power_02.rst`` the clock tree by branch. Since release 1.2 the lanes and accumulators of antennas 1 to 3 sit behind antenna clock gates that follow the session mask while the block is busy, so a masked antenna's branch of the tree stops, and every antenna branch stops while the block is idle. The upper tree (about 0.7 mW) runs in every mode.
 
 Sign-off state
 --------------
 
-The whole sign-off passed on the four-lane layout of releases 1.2 and 1.3 (runs signoff_04, release_1.2 and release_1.3), and the project's own checks (scan shift through every chain, the four-state and random-start reset runs, the SLVT share, the gated share, the power ratios, the clock report and the equivalence of the final netlist) passed on the same layout. Open items, if any, stand in ``signoff/pending``. Note these margins:
+The whole sign-off passed on the four-lane layout of release 1.4 (run signoff_05), and the project's own checks (scan shift through every chain, the four-state and random-start reset runs, the SLVT share, the gated share, the power ratios, the clock report and the equivalence of the final netlist) passed on the same layout. Open items, if any, stand in ``signoff/pending``. Note these margins:
 
-- hold at FF is +10.2 ps, and setup at SS is +21.1 ps;
+- hold is +0.45 ps at SS and +2.5 ps at FF, and setup at SS is +5.1 ps, so a chip-level change of the block's clock or of the input drivers must be timed again with the views;
 - static IR drop (0.51%) is fed over all the block's M9 straps, so the chip grid's own drop comes on top.
 
-Release 1.2 at the ports
+Release 1.4 at the ports
 ------------------------
 
-Release 1.2 changes no port, pin, outline or register. The layout is new, so every port's timing changed a little. The sign-off's clk_core latency is 403 ps with 25.6 ps of spread at the port registers (run signoff_04), and the own clock report gives 365 to 464 ps at SS (mean 434.9 ps) and 190 to 248 ps at FF over all clk_core sinks, SRAM clock pins included. The chip's clock tree should be balanced to the Liberty views of this layout, not to those of release 1.1. The views in ``build/views`` are built from it, and their read-back gives the sign-off's setup and hold within 2 ps at SS and FF in both modes.
+Release 1.4 changes no port, pin, outline or register. The clock tree was tuned after it was built and the hold repair changed, so the layout is new and every port's timing changed a little. The sign-off's clk_core latency is 354.7 ps with 26.7 ps of spread at the port registers (403.2 and 25.6 ps in release 1.3), and the own clock report gives 256.9 to 405.2 ps at SS (mean 381.3 ps) over all clk_core sinks, SRAM clock pins included (run signoff_05). The chip's clock tree should be balanced to the Liberty views of this layout, not to those of release 1.3. The west inputs still need the ``BUFx4_ASAP7_75t_R``-class driver that the constraints assume: the west registers arrive within a few ps of the clock's mean, and their hold buffers come from the 0 ps minimum input delay against the flop's hold, the 8 ps hold uncertainty and the layout's 10 ps margin, with that driver's delay counted (run clock_tree_01).
 
 Unity-gain coefficients
 -----------------------
@@ -281,22 +281,22 @@ The die is 236.882 x 148.861 um (35,262 um2) and the core is 1.08 to 235.764 um 
      - measured
    * - setup at SS, hold at FF and SS
      - at least 0
-     - setup +24.6 ps at SS, hold +9.8 ps (run release_1.3)
+     - setup +27.9 ps at SS, hold +2.0 ps at FF and SS (run signoff_05)
    * - full load (four antennas), standard cells
      - at most 60% of four-lane full load
-     - 12.77 mW, 63.3%, missed and listed in ``signoff/pending`` (runs release_1.3 and lanes2_02)
+     - 12.55 mW, 63.5%, missed and listed in ``signoff/pending`` (runs signoff_05 and lanes2_02)
    * - a session of antennas 0 and 1, standard cells
      - recorded
-     - 11.64 mW, 91.2% of its own full load (run release_1.3)
+     - 11.41 mW, 90.9% of its own full load (run signoff_05)
    * - idle, standard cells
      - at most 15% of its own full load
-     - 1.20 mW, 9.4%, and 5.9% of four-lane full load (run release_1.3)
+     - 1.18 mW, 9.4%, and 6.0% of four-lane full load (run signoff_05)
    * - whole block at the workload, SRAMs included
      - none
-     - 42.4 mW (run release_1.3)
+     - 42.2 mW (run signoff_05)
    * - static IR drop, per rail
      - at most 2%
-     - 0.54%, 3.8 mV (run release_1.3)
+     - 0.50%, 3.5 mV (run signoff_05)
 
 The lanes, the accumulators and the estimator run on clocks that are gated by their passes and runs, so the clock latency of their flops comes through one more gate than the shared units', as for the four-lane block's antenna branches. The chip's clock tree should be balanced to the two-lane views, not the four-lane ones.
 
