@@ -300,5 +300,5 @@ The die is 236.882 x 148.861 um (35,262 um2) and the core is 1.08 to 235.764 um 
 
 The lanes, the accumulators and the estimator run on clocks that are gated by their passes and runs, so the clock latency of their flops comes through one more gate than the shared units', as for the four-lane block's antenna branches. The chip's clock tree should be balanced to the two-lane views, not the four-lane ones.
 
-The two-lane views were built from the release layout and read back within 0.8 ps of the sign-off at SS and FF in both modes (run release_1.3). Their clk_cfg reference register is the ``cfg_rdata[15]`` register itself, so the timer gives that port the whole 16.4 ps spread of its clock as reconvergence credit at SS (7.7 ps at FF). The Liberty arcs of ``cfg_rdata`` are that much pessimistic against the block's own timing, with 124.0 ps of hold margin at SS left all the same.
+The two-lane views were built from the release 1.4 layout and read back within 0.5 ps of the sign-off at SS and FF in both modes (run signoff_05). Their clk_cfg reference register is one of the ``cfg_rdata`` registers (``cfg_rdata[12]`` in release 1.4), so the timer gives those ports about the whole early-late spread of their clock as reconvergence credit, 15.9 ps at SS in release 1.4. The Liberty arcs of ``cfg_rdata`` are that much pessimistic against the block's own timing, with 123.8 ps of hold margin at SS left all the same (run signoff_05).
 

@@ -92,6 +92,7 @@ of an ingest slice gate ``g_slice[3].u_cg_even``. Each matches a reason in ``tb/
 The draw differs from release 1.3's, whose fifth survivor was the mask term of
 ``u_out.g_antenna[3].u_cg_low``.
 
-The views of the four-lane block were built from this layout (``make views``) and read back
-(``make views-check``): every port arc agrees with the timer, and every figure is within
-0.6 ps of the sign-off's.
+The views of both blocks were built from these layouts (``make views``) and read back
+(``make views-check``). Every port arc agrees with the timer, and every setup and hold figure
+is within 0.6 ps of the sign-off's for the four-lane block and 0.5 ps for the two-lane build,
+none negative.
