@@ -39,3 +39,6 @@ release_1.3_713dae0,2026-12-25,6_final,21.1,0.0,10.2,0,0,10503,clean checkout of
 release_1.3_713dae0_lanes2,2026-12-25,6_final,24.6,0.0,9.8,0,0,8694,same run; rfc_lanes2 SIGNOFF PASS 30 record 24 of 24; own checks pass with full load 63.3% open; DEF equal to lanes2_02 a4; views port budgets pass and read back within 0.8 ps
 clock_tree_01,2026-12-25,4_cts and 5_1_grt,,,,,,,release 1.3 placements: hold repair without padding 3324 -> 1703; SRAM nets by hold and setup 1450; tree tuning and one hold repair after global route 1375 four-lane and 546 two-lane; second four-lane placement (density 0.64) 864 (37% apart against 20%)
 signoff_05,2026-12-25,6_final,5.1,0.0,0.45,0,0,10386.7,make signoff --record with the release 1.4 flow; rfc SIGNOFF PASS 29 and record written; hold 0.45 ps at SS on a lane 0 to lane 2 scan path; own checks pass; full load 19.75 mW two-lane run 56.5% idle 7.7%; clk_core 350 to 405 ps at SS
+signoff_05_lanes2,2026-12-25,6_final,27.9,0.0,2.0,0,0,8517.5,same run; rfc_lanes2 SIGNOFF PASS 29 and record written; own checks pass with full load 12.55 mW 63.5% open; clk_core 416 to 470 ps at SS
+release_1.4,2026-12-25,6_final,5.1,0.0,0.45,0,0,10386.7,clean checkout of 638b96d with --release in 108 min; rfc SIGNOFF PASS 30 record 24 of 24; own checks pass; DEF equal to signoff_05
+release_1.4_lanes2,2026-12-25,6_final,27.9,0.0,2.0,0,0,8517.5,same run; rfc_lanes2 SIGNOFF PASS 30 record 24 of 24; own checks pass with full load 63.5% open; DEF equal to signoff_05

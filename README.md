@@ -4,7 +4,27 @@ Pika-RFC is the ranging fragment combiner of an 802.15.4ab UWB transceiver. In m
 
 ![Routed layout](doc/layout.png)
 
-The routed four-lane block is 247.4 x 155.5 um. The SRAMs stand in one row across the middle in face-to-face pairs, ingest sits in the west column, the output and detector in the east column, and the lanes in the strips above and below the row (run signoff_04).
+The routed four-lane block is 247.4 x 155.5 um. The SRAMs stand in one row across the middle in face-to-face pairs, ingest sits in the west column, the output and detector in the east column, and the lanes in the strips above and below the row (run signoff_05).
+
+## Release 1.4
+
+Release 1.4 recovers what the clock tree and the hold repair spent, at the causes that run clock_variance_01 found. The function, the netlists, the outlines and the ports are those of release 1.3. Hold is repaired once, after global routing, and only ends that miss the 10 ps margin get buffers. Each SRAM clock hangs on the tree net chosen by the SRAM's hold at FF and then its setup, instead of a fixed advance of 60 ps. The built tree is tuned once before the SRAM clocks are hung. The plan (Clock tree) derives each remedy, the design review (Sixth review) lists what a reading of it found, and run clock_tree_01 records the steps and the figures below.
+
+**Release 1.4 is commit 638b96d.** From a clean checkout with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt both levels from synthesis to GDS, signed each off with the release bars and its figures compared with `runs/signoff.csv`, and ran the own checks on each, in 108 minutes (run release_1.4). Both gave SIGNOFF PASS (30 passed, record 24 of 24), and every own check passed, the two-lane power check with its one item open. Both final DEFs equal those of run signoff_05, and the views of both blocks built from them read back within 0.6 ps of the sign-off. Later commits change only documents and run records. The misses are the repeatability of the hold-buffer count, the two-lane full load and the two-lane insertion delay (Open items).
+
+| figure | four lanes 1.3 | four lanes 1.4 | two lanes 1.3 | two lanes 1.4 | bound or aim |
+|---|---|---|---|---|---|
+| hold buffers, routed | 3,324 | 1,375 | 2,672 | 546 | at most 1,660 and 1,336, met |
+| between flops of two gates, into or out of SRAMs, from input ports, other | 1,990, 754, 461, 119 | 889, 142, 287, 57 | 1,000, 1,133, 446, 93 | 214, 1, 312, 19 | |
+| hold buffers on a second four-lane placement | | 864, 37% fewer | | | within 20%, missed |
+| clock cells | 808 | 808 | 1,083 | 1,083 | |
+| clock tree at full load, two-lane run, idle (TT) | 3.51, 2.27, 1.16 mW | 3.38, 2.19, 1.07 mW | 2.49, 2.34, 0.86 mW | 2.46, 2.30, 0.85 mW | not above 1.2 and 1.3, met |
+| clk_core insertion at SS, every flop | 410 to 464 ps | 350 to 405 ps | 407 to 516 ps | 416 to 470 ps | at most 420 ps, two lanes missed |
+| standard cells at full load | 20.16 mW | 19.75 mW | 12.77 mW, 63.3% | 12.55 mW, 63.5% | two lanes at most 60%, missed |
+| two-lane run, idle, against four-lane full load | 57.04%, 8.1% | 56.5%, 7.7% | | | not above 57.04% and 8.1%, met |
+| setup at SS, hold (sign-off) | +21.1, +10.2 ps | +5.1, +0.45 ps | +24.6, +9.8 ps | +27.9, +2.0 ps | at least 0, met |
+
+Setup at SS fell to 5.1 ps on the east input `cir_ready` into `u_out.read_tap[7]`. That path carries a hold buffer for the 0 ps minimum input delay, and the capture register now arrives 57 ps before the reference register of the port budgets. Hold fell to 0.45 ps at SS on a scan path from lane 0 to lane 2, because ends now sit near the 10 ps margin and the gap from the global-route estimate to the sign-off reached 12.4 ps on that end (run clock_tree_01).
 
 ## Release 1.3
 
@@ -69,20 +89,20 @@ The interpolator's coefficient rows 1, 2, 14 and 15 now sum to 64 in the design 
 
 ## Targets and results
 
-Every figure below names the run that produced it. The designs are flat, so the sign-off's own timing is their flat timing. Four-lane figures are release 1.2's layout (runs signoff_04 and release_1.3), two-lane figures those of its release layout (run release_1.3 and the runs named).
+Every figure below names the run that produced it. The designs are flat, so the sign-off's own timing is their flat timing. The figures are those of the release 1.4 layouts (run signoff_05, and runs clock_tree_01 and lanes2_02 where named).
 
 | target (specification) | limit | four lanes | two lanes |
 |---|---|---|---|
-| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +21.1 ps | +24.6 ps |
+| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +5.1 ps | +27.9 ps |
 | setup at SS, shift, 10 ns | >= 0 ps | +733 ps | met |
-| hold at FF, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +10.2 ps | +9.8 ps |
-| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.51% | 0.54% |
-| SLVT cells | <= 28% | 7.3% | 5.7% of 55,742 |
+| hold at FF and SS, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +2.5 ps at FF, +0.45 ps at SS | +2.0 ps at FF and SS |
+| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.51% | 0.50% |
+| SLVT cells | <= 28% | 5.7% of 66,462 | 6.3% of 53,726 |
 | flops behind clock gates | >= 90% | 98.0% | 98.3% |
-| idle standard-cell power | <= 15% of full load | 8.1% of its full load | 9.4% of its own full load, 5.9% of four-lane (release_1.3) |
-| two active lanes, four-lane block | <= 60% of four-lane full load | 57.0% | |
-| two-lane full load (four antennas, same workload case) | <= 60% of four-lane full load | | 12.77 mW, 63.3%, missed (release_1.3, lanes2_02) |
-| two-antenna session (0011), two-lane build | recorded | | 11.64 mW, 91.2% of its own full load (release_1.3) |
+| idle standard-cell power | <= 15% of full load | 7.7% of its full load | 9.4% of its own full load, 6.0% of four-lane |
+| two active lanes, four-lane block | <= 60% of four-lane full load | 56.5% | |
+| two-lane full load (four antennas, same workload case) | <= 60% of four-lane full load | | 12.55 mW, 63.5%, missed (lanes2_02) |
+| two-antenna session (0011), two-lane build | recorded | | 11.41 mW, 90.9% of its own full load |
 | first-path report after the final fragment's last tap | <= 850 cycles, 1,400 with two lanes | 373 (workload), 559 (worst bench case) | 909 (workload), 1,095 (worst bench case) |
 | sustained fragment period | <= 700 cycles, 1,400 with two lanes | 642 | 1,178 |
 | synthesized cells | <= 100,000 and 98,000 | 60,836 | 48,743 (49,096 at freeze, lanes2_01) |
@@ -95,9 +115,10 @@ The four-lane block's idle figure is against the four-lane full load, as the spe
 
 ## Open items
 
-- **Two-lane full load: 63.3% of the four-lane full load (12.77 mW against 20.16 mW), against 60%.** Three attempts were made (run lanes2_02): branches open while busy (64.9%), lane 1 and accumulators 1 to 3 by pass (65.7%, on a layout whose clock tree came out 0.4 mW larger), and every lane, accumulator and the estimator by pass or run (63.2%; 63.3% on the release layout, whose scan chains start at an early flop). The work scales with the longer workload window by 0.586, and the trees above the stage gates of the shared units, the ungated flops and the fragment buffer's SRAM clocks run in every cycle. With this design's idle floor even perfect gating of the rest would give about 59.8%. The item stands in `signoff/pending`, and the own power check prints it as open.
-- The clock tree's power varies by about 0.4 mW between layouts of nearly the same netlist (runs lanes2_02 and cts_03), and hold buffers by more than a thousand. The tree builder leaves each gated branch a few ps off, with a sign that changes with every placement. Wide register copies between sibling gates and SRAM inputs whose clock advance sits on their hold edge turn that into 30 to 250 buffers a bus, and the two hold repairs leave these endpoints a median 27 to 35 ps above the margin (run clock_variance_01). No remedy was tried, since each would change both signed-off layouts.
-- The four-lane items of release 1.2 stay as they were: the two-lane ratio of 57.04% against the aim of 57%, four-lane power 0.23 mW above release 1.1, clk_core insertion of 365 to 464 ps at SS, and the SRAM clocks of ACC0, FB0 and FB2 58, 48 and 52 ps ahead of their flops rather than 60 (release 1.2 below).
+- **Two-lane full load: 63.5% of the four-lane full load (12.55 mW against 19.75 mW), against 60%.** It was 63.3% in release 1.3. The two-lane build dropped 0.22 mW with its hold buffers, and the four-lane block 0.41 mW, so the ratio rose. Three attempts were made (run lanes2_02): branches open while busy (64.9%), lane 1 and accumulators 1 to 3 by pass (65.7%), and every lane, accumulator and the estimator by pass or run (63.2%). The work scales with the longer workload window by 0.586, and the trees above the stage gates of the shared units, the ungated flops and the fragment buffer's SRAM clocks run in every cycle. With this design's idle floor even perfect gating of the rest would give about 59.8%. The item stands in `signoff/pending`, and the own power check prints it as open.
+- **Hold-buffer repeatability: 1,375 on the release layout against 864 on a second four-lane placement, 37% apart against 20%** (run clock_tree_01). The register copies between gates carry 605 against 271, because the tree builder's branch offsets still fall differently on each placement. Neither the tree tuning nor a tuning judged by the total slack of failing ends balanced them, and the SRAM choice that also holds the read data changed no net. Moving a copy under one gate would change when its register loads, and hanging a capture gate earlier moves the hold need to the next register or a port register against its bound. The item stands in `signoff/pending`.
+- **Two-lane clk_core insertion: 416 to 470 ps at SS, against the aim of 420 ps and the four-lane block's 405 ps.** The tuning changed no cell threshold on the two-lane tree. Its lanes and accumulators sit one gate deeper than the four-lane block's shared units (run clock_tree_01).
+- **Hold margin at sign-off: 0.45 ps at SS on the four-lane block.** Without padding, many ends sit near the layout's 10 ps margin, and the gap from the global-route estimate to the sign-off reached 12.4 ps on one end, where the margin was derived from a gap of 1 ps on release 1.1's worst end. A hold repair on the extracted layout in the ECO stage would close it and is not in the flow.
 - Static IR is fed over all M9 straps of each block; the chip's bump pitch is not modelled.
 
 ## Building and testing
@@ -106,7 +127,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests and the unit testbenches, then for each level, side by side, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit fd208e3 with an empty HOME it took 16 minutes, with the default of seven cores for each level.
+It runs the reference model's tests and the unit testbenches, then for each level, side by side, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit 05fd23d with an empty HOME it took 17 minutes beside a sign-off run, with the default of seven cores for each level.
 
 Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes) or `LEVEL=rfc_lanes2`; `make signoff` covers both.
 
