@@ -74,7 +74,7 @@ routing, which is also the final count, since no later step adds any.
 Padding was the largest single cause: h1 removed about 1,100 of the global-route repair's
 2,014 buffers and about 480 at the tree step. The SRAM choice removed the SRAM-input class
 at the tree step (292 to 5). The setup repair after global routing had resized 14,441 cells
-on release 1.3, among them tree-step hold buffers. Held to failing paths (``-few_cells`` in
+on release 1.3, among them tree-step hold buffers. Held to failing paths (``GLOBAL_ROUTE_REPAIR_ARGS`` in
 the tools' settings) it resized 9 cells, but the count did not fall (809 against 771), so
 that resizing was not what drove the global-route repair. Without the tree-step repair the
 totals were the same within 8% (h6 against h4, h7 against h5), so hold is now repaired once,
