@@ -127,7 +127,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests and the unit testbenches, then for each level, side by side, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit 05fd23d with an empty HOME it took 17 minutes beside a sign-off run, with the default of seven cores for each level.
+It runs the reference model's tests and the unit testbenches, then for each level, side by side, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit c8db135 with an empty HOME it took 16 minutes, with the default of seven cores for each level.
 
 Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes) or `LEVEL=rfc_lanes2`; `make signoff` covers both.
 
