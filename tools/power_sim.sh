@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tools/power_sim.sh NETLIST OUT_DIR, with the bench's defines in RTL_DEFINES
+# Usage: tools/power_sim.sh NETLIST OUT_DIR, with the bench's defines in RTL_DEFINES, and clk_core's period in PERIOD_NS
 set -eu
 netlist=$1
 out=$2
@@ -16,7 +16,7 @@ simulate() {
   status=0
   timeout 1800 poppy sim -nospecify --threads 4 $defines -f "$out/cells/cells.f" "$netlist" \
     tb/rfc_tb.sv tb/models/fakeram_256x128.sv scripts/power_window.sv \
-    --top rfc_power_window --timescale 1ns/1ps +period_ns=0.943 "$@" > "$log" 2>&1 || status=$?
+    --top rfc_power_window --timescale 1ns/1ps +period_ns=${PERIOD_NS:-0.943} "$@" > "$log" 2>&1 || status=$?
   return $status
 }
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tools/xprop.sh [OUT_DIR [SEED]], with the level in DESIGN_JSON, TOP and RTL_DEFINES
+# Usage: tools/xprop.sh [OUT_DIR [SEED]], with the level in DESIGN_JSON, TOP and RTL_DEFINES, and clk_core's period in PERIOD_NS
 set -eu
 out=${1:-build/checks/xprop}
 seed=${2:-1}
@@ -34,7 +34,7 @@ run() {
   status=0
   timeout 600 poppy sim --threads 4 $defines -f "$out/rtl.f" tb/rfc_tb.sv tb/models/fakeram_256x128.sv \
     scripts/xprop_monitor.sv $cells --top rfc_xprop_monitor --timescale 1ns/1ps \
-    +period_ns=0.943 "$@" > "$out/$name.log" 2>&1 || status=$?
+    +period_ns=${PERIOD_NS:-0.943} "$@" > "$out/$name.log" 2>&1 || status=$?
   bench=$(grep -E "^BENCH (PASS|FAIL)" "$out/$name.log" | tail -1)
   samples=$(grep -E "^XPROP:" "$out/$name.log" | tail -1)
   if [ "$status" -eq 0 ] && [ "$bench" = "BENCH PASS" ] && echo "$samples" | grep -q ", 0 unknown$"; then
