@@ -1,7 +1,7 @@
 # LEVELS
 # rfc is the four-lane block, rfc_lanes2 the two-lane build of the same RTL. Every target
 # works on LEVEL, and signoff, views and views-check on both.
-LEVELS := rfc rfc_lanes2
+LEVELS := rfc rfc_lanes2 rfc_fast
 LEVEL  ?= rfc
 
 # The outline of each level is fixed in its flow settings; the floorplan check holds the
@@ -24,6 +24,17 @@ RTL_DEFINES     := RFC_TWO_LANES=1
 FIXED_DIE       := 0 0 236.882 148.861
 FIXED_CORE      := 1.08 1.08 235.764 147.690
 DIE_AREA_BOUNDS := 35200 35300
+else ifeq ($(LEVEL),rfc_fast)
+TOP             := rfc_top
+DESIGN_JSON     := design_fast.json
+FLOW_CONFIG     := flow/fast.mk
+LEVEL_SUFFIX    := _fast
+RTL_DEFINES     :=
+FIXED_DIE       := 0 0 247.428 155.453
+FIXED_CORE      := 1.08 1.08 246.348 154.373
+DIE_AREA_BOUNDS := 38400 38500
+SDC_PREFIX      := rfc_fast
+CORE_PERIOD_NS  := 0.833
 else
 $(error LEVEL must be one of $(LEVELS))
 endif
@@ -32,8 +43,11 @@ BUILD_DIR    := build/flow
 NUM_CORES    ?= 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES    ?= $(shell python3 -c "import json; print(*json.load(open('$(DESIGN_JSON)'))['files'])")
-SYNTH_SDC    := constraints/rfc_func.sdc
-FLOW_SDC     := constraints/rfc_flow.sdc
+SDC_PREFIX   ?= rfc
+CORE_PERIOD_NS ?= 0.943
+SYNTH_SDC    := constraints/$(SDC_PREFIX)_func.sdc
+FLOW_SDC     := constraints/$(SDC_PREFIX)_flow.sdc
+SHIFT_SDC    := constraints/$(SDC_PREFIX)_shift.sdc
 
 WORK_HOME    := $(abspath $(BUILD_DIR)/orfs)
 FLOW_VARIANT ?= base
@@ -62,7 +76,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGE_DEF = env IN=$(1).odb OUT=$(1).def $(PNR) flow/write_def.tcl > $(1).def.log 2>&1
 
-.PHONY: synth floorplan place cts route final eco ir ci-flow equivalence early check-floorplan clean-layout
+.PHONY: synth floorplan place cts global-route route final eco ir ci-flow equivalence early check-floorplan clean-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -122,7 +136,7 @@ $(ECO_RESULTS)/6_1_reset.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
-	  ECO_DB=$(RESULTS)/6_final.odb ECO_SDC=$(abspath constraints/rfc_shift.sdc)
+	  ECO_DB=$(RESULTS)/6_final.odb ECO_SDC=$(abspath $(SHIFT_SDC))
 
 # Setup and hold headroom on the extracted layout, for a later metal change.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_reset.odb flow/headroom.tcl $(ROUTED_REPAIR_TCL) $(SIGNOFF_TIMER_TCL)
@@ -173,6 +187,9 @@ place: $(RESULTS)/3_6_place_repair_timing.odb
 
 cts: $(RESULTS)/4_cts.odb
 	$(call REPORT,4_cts,4_cts.sdc)
+
+global-route: $(RESULTS)/5_1_grt.odb
+	$(call REPORT,5_1_grt,5_1_grt.sdc)
 
 route: $(RESULTS)/5_route.odb
 	$(call REPORT,5_1_grt,5_1_grt.sdc)

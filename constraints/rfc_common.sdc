@@ -77,7 +77,7 @@ if {$reset_bypass} {
 } else {
   # The reset pins are asynchronous and end at the clear pins of rfc_reset_sync, the only
   # asynchronous pins in the block. One core period bounds their skew between the two flops.
-  set_max_delay 943 -ignore_clock_latency -from $reset_ports -to $reset_sync_clears
+  set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports -to $reset_sync_clears
   if {[info exists reset_removal] && $reset_removal} {
     # Layout times the reset pins as scan shift does, arriving at the mean clock edge, so
     # that hold repair also sees removal at the synchronizer clears.
@@ -95,9 +95,9 @@ if {$reset_bypass} {
 # name the clocks, not the flops, because the scan swap makes the flops anew.
 # The held payload must settle within one core period, before the synchronized request
 # that qualifies it can be seen.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # Read data and the acknowledge level go back under the same rule.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Hold is cut into clk_core because the receiver samples only held or synchronized values.
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # Hold is cut into clk_cfg for the same reason.

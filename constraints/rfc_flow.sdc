@@ -1,5 +1,7 @@
 set core_period 943
 set cfg_period 4000
+# The register port crossing and the reset skew are bounded by one functional core period.
+set crossing_bound 943
 
 set west_delay 380
 set east_delay 470

@@ -1,5 +1,7 @@
 set core_period 10000
 set cfg_period 10000
+# The register port crossing and the reset skew are bounded by one functional core period.
+set crossing_bound 943
 
 set west_delay 2000
 set east_delay 2000

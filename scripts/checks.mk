@@ -5,7 +5,7 @@
 CHECKS_DIR    := build/checks$(LEVEL_SUFFIX)
 CHECK_TOOL    := openroad -exit -no_splash -threads 4
 CHECK_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP)
-SIM_ENV        = TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)"
+SIM_ENV        = TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)" PERIOD_NS=$(CORE_PERIOD_NS)
 
 # The specification's targets
 SLVT_LIMIT_PCT     := 28
@@ -19,7 +19,7 @@ CHECK_RESULTS ?= $(if $(call overridden,RESULTS)$(call overridden,FLOW_VARIANT),
 SCAN_NETLIST  ?= $(CHECK_RESULTS)/6_final.v
 CELLS_DESIGN  ?= $(CHECK_RESULTS)/6_final.def
 POWER_NETLIST ?= $(CHECK_RESULTS)/6_final.v
-POWER_SDC     ?= constraints/rfc_func.sdc
+POWER_SDC     ?= $(SYNTH_SDC)
 POWER_SPEF    ?= $(wildcard $(CHECK_RESULTS)/6_final.spef)
 POWER_CORNER  ?= TT
 CLOCK_DESIGN  ?= $(CHECK_RESULTS)/6_final.def

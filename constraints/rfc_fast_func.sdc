@@ -1,0 +1,19 @@
+# The 1.2 GHz speed grade of the four-lane block: clk_core at 833 ps, port budgets as the four-lane block's.
+set core_period 833
+set cfg_period 4000
+# The register port crossing and the reset skew are bounded by one functional core period.
+set crossing_bound 833
+
+set west_delay 380
+set east_delay 470
+set north_delay 1800
+set south_delay 470
+set south_cfg_delay 1800
+set reset_bypass 0
+
+# Functional mode holds scan shift off.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the reset synchronizers in the reset path.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] rfc_common.sdc]
