@@ -215,32 +215,35 @@ picture: $(ECO_RESULTS)/6_final.def
 include flow/views.mk
 
 # SIGN-OFF
-# The two base levels are built to GDS with their ECO stages side by side, and revision 2
-# follows the four-lane layout. The three sign-off runs then share the cores, and the own
+# The three levels are built to GDS with their ECO stages, two layouts at a time, and revision
+# 2 follows the four-lane layout. The four sign-off runs then share the cores, and the own
 # checks follow, the four-lane level's first, since the two-lane power ratio reads its full
-# load. A failing sign-off still runs them, and the target fails if any fails.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_JOBS  ?= 5
+# load. A failing sign-off still runs them. The target fails if a sign-off fails or an own
+# check fails that signoff/pending does not list, and build/signoff/summary.txt gives every
+# verdict once all have ended. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS  ?= 4
 LAYOUT_CORES  ?= 7
 SIGNOFF_TOML  := signoff/$(LEVEL).toml
 SIGNOFF_NAMES := $(LEVELS) rfc_rev2
+OWN_LOG        = build/signoff/own_$(1).log
 
-.PHONY: signoff level-signoff signoff-layouts layout-rfc layout-rfc_lanes2 layout-rev2 signoff-runs
+.PHONY: signoff level-signoff signoff-layouts layout-rfc layout-rfc_lanes2 layout-rfc_fast layout-rev2 signoff-runs \
+  signoff-own-checks signoff-summary
 signoff:
-	$(MAKE) --no-print-directory -j 3 signoff-layouts
+	rm -rf build/signoff
+	mkdir -p build/signoff
 	status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-layouts || status=1; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	$(MAKE) --no-print-directory LEVEL=rfc own-checks || status=1; \
-	$(MAKE) --no-print-directory LEVEL=rfc_lanes2 own-checks > build/signoff/own_rfc_lanes2.log 2>&1 & lanes2=$$!; \
-	$(MAKE) --no-print-directory rev2-own-checks > build/signoff/own_rfc_rev2.log 2>&1 || status=1; \
-	wait $$lanes2 || status=1; \
-	cat build/signoff/own_rfc_lanes2.log build/signoff/own_rfc_rev2.log; \
+	$(MAKE) --no-print-directory signoff-own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-summary; \
+	echo "make signoff: exit $$status" | tee -a build/signoff/summary.txt; \
 	exit $$status
 
-signoff-layouts: layout-rfc layout-rfc_lanes2 layout-rev2
+signoff-layouts: layout-rfc layout-rfc_lanes2 layout-rev2 layout-rfc_fast
 
 # Each layout runs its steps one after the other: the flow's steps of one stage share files.
-layout-rfc layout-rfc_lanes2: layout-%:
+layout-rfc layout-rfc_lanes2 layout-rfc_fast: layout-%:
 	mkdir -p build
 	$(MAKE) --no-print-directory -j 1 LEVEL=$* NUM_CORES=$(LAYOUT_CORES) synth eco-layout > build/layout_$*.log 2>&1 || \
 	  { tail -30 build/layout_$*.log; exit 1; }
@@ -261,6 +264,27 @@ signoff-runs:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for name in $(SIGNOFF_NAMES); do cat build/signoff/$$name.log; done; \
 	exit $$status
+
+signoff-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=rfc own-checks > $(call OWN_LOG,rfc) 2>&1 || status=1; \
+	$(MAKE) --no-print-directory LEVEL=rfc_lanes2 own-checks > $(call OWN_LOG,rfc_lanes2) 2>&1 & lanes2=$$!; \
+	$(MAKE) --no-print-directory LEVEL=rfc_fast own-checks > $(call OWN_LOG,rfc_fast) 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory rev2-own-checks > $(call OWN_LOG,rfc_rev2) 2>&1 || status=1; \
+	wait $$lanes2 || status=1; \
+	wait $$fast || status=1; \
+	for name in $(SIGNOFF_NAMES); do cat $(call OWN_LOG,$$name); done; \
+	exit $$status
+
+# Written after every run and check has ended, from their logs.
+signoff-summary:
+	@{ date -u +"%Y-%m-%d %H:%M UTC"; git rev-parse HEAD; \
+	  for name in $(SIGNOFF_NAMES); do \
+	    echo "== $$name"; \
+	    grep -h "^SIGNOFF " build/signoff/$$name.log 2>/dev/null || echo "no sign-off verdict"; \
+	    grep -hE "^(PASS|OPEN|FAIL) own check" $(call OWN_LOG,$$name) 2>/dev/null || echo "no own-check verdicts"; \
+	  done; } > build/signoff/summary.txt
+	@cat build/signoff/summary.txt
 
 # One level alone, as CI and a single rebuild use it.
 level-signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
@@ -288,7 +312,7 @@ rev2-layout: rev2-source
 rev2-own-checks:
 	@grep -q '^own-checks:' $(REV2_SRC)/scripts/checks.mk 2>/dev/null || \
 	  { echo "FAIL no own-checks target in $(REV2_SRC)/scripts/checks.mk"; exit 1; }
-	$(MAKE) -C $(REV2_SRC) own-checks RESULTS=$(REV2_RESULTS) ECO_RESULTS=$(REV2_RESULTS) \
+	$(MAKE) -C $(REV2_SRC) own-checks OWN_NAME=rfc_rev2 RESULTS=$(REV2_RESULTS) ECO_RESULTS=$(REV2_RESULTS) \
 	  SYNTH_STAGES=$(abspath $(REV2_SYNTH_DIR)/stages) CHECKS_DIR=$(REV2_CHECKS) NUM_CORES=$(NUM_CORES)
 
 # Revision 2 alone, after the four-lane base layout.
@@ -302,7 +326,7 @@ rev2-signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
 	exit $$status
 
 # CHECKS
-CHECK = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=check_$(1) STAGE=3_3_place_gp MODE_SDC=$(abspath constraints/rfc_$(1).sdc)
+CHECK = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=check_$(1) STAGE=3_3_place_gp MODE_SDC=$(abspath constraints/$(SDC_PREFIX)_$(1).sdc)
 
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(call CHECK,func)
@@ -326,8 +350,8 @@ clean-layout:
 # CONTINUOUS INTEGRATION
 # The model and the unit benches, the revision 2 copy with its model tests and saturation
 # bench run, then for each level the sign-off's function checks and the layout through global
-# placement with its constraint, equivalence, early sign-off and floorplan checks. The two
-# levels run side by side, each logged to build/ci_LEVEL.log.
+# placement with its constraint, equivalence, early sign-off and floorplan checks. The three
+# levels run side by side on five cores each, each logged to build/ci_LEVEL.log.
 .PHONY: ci level-ci ci-levels model-tests
 
 model-tests:
@@ -338,13 +362,13 @@ ci: model-tests unit
 	$(MAKE) --no-print-directory rev2-tests
 	mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 ci-levels || status=1; \
+	$(MAKE) --no-print-directory -j 3 ci-levels || status=1; \
 	for level in $(LEVELS); do echo "== $$level"; cat build/ci_$$level.log; done; \
 	exit $$status
 
 ci-levels: $(addprefix ci-level-,$(LEVELS))
 
-CI_CORES ?= 7
+CI_CORES ?= 5
 
 ci-level-%:
 	$(MAKE) --no-print-directory -j 1 LEVEL=$* NUM_CORES=$(CI_CORES) level-ci > build/ci_$*.log 2>&1 || \

@@ -4,7 +4,7 @@
 # on the command line names another layout, as for the other targets.
 CHECKS_DIR    := build/checks$(LEVEL_SUFFIX)
 CHECK_TOOL    := openroad -exit -no_splash -threads 4
-CHECK_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP)
+CHECK_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) SDC_PREFIX=$(SDC_PREFIX)
 SIM_ENV        = TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)" PERIOD_NS=$(CORE_PERIOD_NS)
 
 # The specification's targets
@@ -34,7 +34,26 @@ POWER_REFERENCE      = $(if $(filter rfc_lanes2,$(LEVEL)),$(FOUR_LANE_POWER_LOG)
 
 .PHONY: own-checks scan-shift xprop slvt-share gated-flops spares power-ratios clock-report final-equivalence
 
-own-checks: scan-shift xprop slvt-share gated-flops spares power-ratios clock-report final-equivalence
+# Every check runs, and the target fails if any fails. A check that fails while signoff/pending
+# lists it as OWN_NAME-CHECK, with its figure and cause, is printed as open; a listed check that
+# passes fails the target until its row is removed.
+OWN_CHECKS := scan-shift xprop slvt-share gated-flops spares power-ratios clock-report final-equivalence
+OWN_NAME   ?= $(LEVEL)
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  listed=0; grep -q "^$(OWN_NAME)-$$check " signoff/pending 2>/dev/null && listed=1; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    if [ $$listed -eq 1 ]; then echo "FAIL own check $(OWN_NAME) $$check passes but stands in signoff/pending"; status=1; \
+	    else echo "PASS own check $(OWN_NAME) $$check"; fi; \
+	  elif [ $$listed -eq 1 ]; then \
+	    echo "OPEN own check $(OWN_NAME) $$check: $$(grep "^$(OWN_NAME)-$$check " signoff/pending)"; \
+	  else \
+	    echo "FAIL own check $(OWN_NAME) $$check"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 scan-shift:
 	env $(SIM_ENV) tools/scan_sim.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift

@@ -3,7 +3,7 @@ if {![info exists corner]} {
   error "no library corner given (LIB_CORNER)"
 }
 set mode $::env(MODE)
-set sdc constraints/rfc_$mode.sdc
+set sdc constraints/[expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "rfc"}]_$mode.sdc
 
 # This report measures skew and latency only. A clock slew limit in the constraints would need
 # its own measurement at every tree pin, so it stops the report instead of passing unseen.
