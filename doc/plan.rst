@@ -1228,6 +1228,90 @@ or inverter pair as a delay cell (Metal ECO flow).
 These margins rest on two layouts of one release, and the model ignores the buffers' own
 gap.
 
+Speed grade
+-----------
+
+The speed grade ``rfc_fast`` is the four-lane block with clk_core at 833 ps (1.2 GHz). It has the same RTL (revision 1), ports, pin sides, outline, SRAM row and spare clusters as ``rfc``, so the chip can take either grade at the same place. Only the flow's constraints and settings change. The port budgets stay the same in absolute terms, because the correlator's output and the wire across the baseband do not get faster with our clock. The block therefore keeps 453 ps on the west edge and 363 ps on the east edge, less 28 ps of uncertainty, against 563 ps and 473 ps at 943 ps. The register crossing and the reset pins keep their bound of one core period, now 833 ps, and the uncertainty stays at 28 ps for setup and 8 ps for hold.
+
+Budgets by path class
+~~~~~~~~~~~~~~~~~~~~~
+
+Every path loses 110 ps. The table gives each class's worst setup slack at SS in the sign-off of the 943 ps block (run signoff_06), what it needs at 833 ps, and how we close it. A class with less than 110 ps at 943 ps needs that much more speed from thresholds, sizing or placement, or a pipeline change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst at 943 ps
+     - at 833 ps, unchanged
+     - closed by
+   * - SRAM read into its channel register (218 ps access at SS with 10% derate, wire to the wrapper)
+     - +627 ps
+     - +517 ps
+     - nothing needed
+   * - SRAM inputs from the channel registers
+     - +514 ps
+     - +404 ps
+     - nothing needed
+   * - accumulator read-modify-write (channel register, add, write register)
+     - +47 ps (scan input), +61 ps (data)
+     - -63 ps, -49 ps
+     - LVT and SLVT on the adder, placement beside the SRAM pins
+   * - estimator correlators (16 x 8 products and 40-bit sums)
+     - +33 ps
+     - -77 ps
+     - thresholds and sizing
+   * - interpolator (four-tap products, coefficient flops to held products)
+     - +31 ps
+     - -79 ps
+     - thresholds and sizing
+   * - rotation CORDIC stages, two iterations a stage
+     - +23 ps (scan input), about +40 ps (data)
+     - -87 ps, -70 ps
+     - thresholds and sizing
+   * - vectoring CORDIC and fit divider of the estimator
+     - +43 ps, +48 ps
+     - -67 ps, -62 ps
+     - thresholds and sizing
+   * - detector (magnitudes, threshold product, divider)
+     - +27 ps
+     - -83 ps
+     - thresholds and sizing
+   * - clock gate enables from the previous valid and the lane mask
+     - +70 ps
+     - -40 ps
+     - thresholds, and the gate placed beside its enable logic
+   * - ``cor_valid`` into the input buffer's head gate (west, 380 ps input delay)
+     - +71 ps
+     - -39 ps
+     - thresholds on the enable logic, input buffer at the pin
+   * - ``cir_ready`` into ``u_out.read_tap`` and the output gates (east, 470 ps input delay)
+     - +45 ps, +64 ps
+     - -65 ps, -46 ps
+     - thresholds on the read decision, the decision logic beside the east pins
+
+A class that misses by more than about 100 ps after placement would need a pipeline stage. None does at the first placement of the grade (run fast_01). With ideal clocks its worst setup slack at SS was +23 ps, and after the tree and global routing -5.3 ps, on ``cor_valid`` into the input buffer's head gate, which the ECO stage's repair then closed. No stage is therefore added and the latencies of the Pipeline section hold. Each stage added to the lane, accumulator or detector adds one cycle to the report, and one added to the estimator adds one to both the fragment period and the report. The worst report, 685 cycles back to back with the first path at tap 511 (Cycle budget), then leaves 165 cycles against 850, so up to about 160 stages would fit, and the fragment period of 642 cycles leaves 58 against 700.
+
+Thresholds
+~~~~~~~~~~
+
+Synthesis maps for the 833 ps clock with all three thresholds and the same price on SLVT leakage as the 943 ps block, and the layout's repair swaps thresholds on failing paths. At SS an LVT inverter is about 20% faster than its RVT twin and an SLVT one about 32% faster. The clock-to-output of a scan flop falls from 97 ps (RVT) to 73 ps (LVT) and 59 ps (SLVT). LVT has no limit. SLVT must stay at or under 28% of the cells by the own count (``make slvt-share``), which leaves spares and fill out.
+
+Hold
+~~~~
+
+Faster cells on short paths take hold slack away. An LVT or SLVT scan flop launches 24 to 38 ps sooner than an RVT one at SS and 9 to 14 ps sooner at FF, so scan paths and register copies between sibling gates, which are short by design, lose that much. The flow repairs hold after global routing with 10 ps of margin at both corners, as the 943 ps block does, and the ECO stage repairs the extracted layout to 13 ps. Both repairs insert RVT buffers, so they add no fast cells of their own. Hold buffers are reported by class with the own clock report, and more of them than the 943 ps block's 1,465 is expected.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as for the 943 ps block. The aim is the same, an insertion delay of at most 420 ps at SS at every flop, and about 35 ps of skew at the tree step (34 ps on the 943 ps block). A shorter tree would give the port paths more time, since the port budgets are counted from the mean arrival at the registers, but the clock gates sit early in the tree whatever its length.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so at 1.2 GHz the same workload in cycles draws 943/833 = 1.13 times the dynamic power of the 943 ps block. The full load of 19.80 mW at TT (run signoff_06) then becomes about 22.4 mW, plus the leakage of the faster cells. Leakage at TT is small in both, so the idle and two-lane ratios stay about as they are (8.0% and 56.3%). The SRAMs are taken at 1.7 mW each, 1.5 mW scaled to 833 ps. The 943 ps block dropped 0.47% at 53.8 mW. With about 13% more current in every cell the drop grows to about 0.55%, well under the 2% limit, on the same grid.
+
 Unit interfaces
 ---------------
 
