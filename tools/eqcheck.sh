@@ -8,6 +8,7 @@ stages=$(realpath "$3")
 platform=$4
 shift 4
 root=$(pwd)
+tools=$(dirname "$(realpath "$0")")
 top=${TOP:-rfc_top}
 defines=""
 for define in ${RTL_DEFINES:-}; do defines="$defines -D $define"; done
@@ -36,6 +37,19 @@ TOP=$top perl -0777 -pe 's/(module \Q$ENV{TOP}\E\s*\([^)]*?)(,\s*scan_out\b|\bsc
                         s/^(\s*)output \[15:0\] scan_out;/$1wire [15:0] scan_out;/m' \
   "$netlist" > "$out/in/net.v"
 cp -r "$stages" "$out/in/stages"
+
+# Spare flops that a metal ECO plan takes carry no register names, and the search finds no
+# partner for them. They take the names that synthesis of the patched RTL gives the registers.
+for plan in "$(dirname "$netlist")"/*_plan.txt; do
+  [ -f "$plan" ] || continue
+  if ! python3 "$tools/eco_flop_names.py" "$plan" "$out/in/stages/ladder.txt" "$out/in/net.v" \
+       > "$out/names.log" 2>&1; then
+    cat "$out/names.log"
+    echo "equivalence check failed: the flops of $(basename "$plan") could not be named"
+    exit 1
+  fi
+  echo "$(wc -l < "$out/names.log") flops of $(basename "$plan") named after their registers"
+done
 
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$out/in/ref.findings"; then
@@ -68,6 +82,7 @@ status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
 if [ "$status" -ne 0 ]; then
+  python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["why"])' report.json 2>/dev/null || true
   echo "equivalence check failed with exit $status (only 0 passes)"
   exit 1
 fi
