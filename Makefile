@@ -312,8 +312,16 @@ rev2-layout: rev2-source
 rev2-own-checks:
 	@grep -q '^own-checks:' $(REV2_SRC)/scripts/checks.mk 2>/dev/null || \
 	  { echo "FAIL no own-checks target in $(REV2_SRC)/scripts/checks.mk"; exit 1; }
+	status=0; \
 	$(MAKE) -C $(REV2_SRC) own-checks OWN_NAME=rfc_rev2 RESULTS=$(REV2_RESULTS) ECO_RESULTS=$(REV2_RESULTS) \
-	  SYNTH_STAGES=$(abspath $(REV2_SYNTH_DIR)/stages) CHECKS_DIR=$(REV2_CHECKS) NUM_CORES=$(NUM_CORES)
+	  SYNTH_STAGES=$(abspath $(REV2_SYNTH_DIR)/stages) CHECKS_DIR=$(REV2_CHECKS) NUM_CORES=$(NUM_CORES) || status=1; \
+	if $(MAKE) -C $(REV2_SRC) final-equivalence-fault ECO_RESULTS=$(REV2_RESULTS) \
+	     SYNTH_STAGES=$(abspath $(REV2_SYNTH_DIR)/stages) NUM_CORES=$(NUM_CORES); then \
+	  echo "PASS own check rfc_rev2 final-equivalence-fault"; \
+	else \
+	  echo "FAIL own check rfc_rev2 final-equivalence-fault"; status=1; \
+	fi; \
+	exit $$status
 
 # Revision 2 alone, after the four-lane base layout.
 rev2-signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
