@@ -619,7 +619,7 @@ The snapshot register ``cfg_mask`` now has a reset, to 0001. Without it the gate
 
 The SRAM clock of ACC1 to ACC3 is hung below its antenna gate, so it stops with the antenna. The hanging script (``flow/cts.tcl``) follows the ungated branch above the channel flops up to the first gate and accepts an antenna gate as the top of that branch. ACC0 and the fragment buffer SRAMs hang on the ungated tree.
 
-The enable is launched from ``cfg_mask``, whose flop is clocked at a leaf of the tree, and captured at the antenna gate, which is clocked near the top. The path gets the difference of the two latencies (about 230 to 290 ps at SS on release 1.3) on top of its own delay and still has more than half a period to spare. Hold on that path gains the same difference.
+The enable is launched from ``cfg_mask``, whose flop is clocked at a leaf of the tree, and captured at the antenna gate, which is clocked near the top. The path gets the difference of the two latencies (about 230 to 290 ps at SS on release 1.3) on top of its own delay. In run signoff_06 the worst antenna gate enable (from ``u_ingest.next_k``) had 116 ps of setup at SS, which leaves about 6 ps at 833 ps before thresholds (Speed grade). Hold on that path gains the same difference.
 
 The gating watch finds the antenna gates by their path (``.dut.g_antenna[N].``). Its mask follows the snapshot as the gates do: it takes the session's mask at the edge where the snapshot's own clock gate opens, and it checks that each fragment 0 is snapshot after its acceptance at the port and before its fourth tap, and that no snapshot comes without a fragment 0 waiting. A fragment 0 can wait in the input buffer while the old session finishes, and the old session's antennas are still busy then. The watched run ``mask_change`` sends five sessions back to back, each masking antennas that the one before used (1111, 0011, 1011, 0101, 1001), and a watch that took the mask at port acceptance fails on it.
 
@@ -844,7 +844,7 @@ The grid is built by ``flow/pdn.tcl``. Signals route on M2 to M7, and the clock 
      - 21.6
      - straps at the chip grid's pitch, the block's supply pins
 
-The V6 and V8 arrays are spread to cut pitches of 0.078 um and 0.114 um, because the default arrays break the via spacing and GDS wire rules. Static IR drop is not measured yet. Each SRAM is modelled at 1.5 mW while active.
+The V6 and V8 arrays are spread to cut pitches of 0.078 um and 0.114 um, because the default arrays break the via spacing and GDS wire rules. The sign-off measures static IR drop with each SRAM at 1.5 mW while active (0.47% on the four-lane block, run signoff_06).
 
 The SRAM clock pins hang on the register tree ahead of the channel flops that drive them, on the net chosen by the SRAM's hold and setup slack (Clock tree). The SRAM's hold of 50 ps (55 ps with the 10% derate of its typical-only view) is the same at both corners, while the buffers are about twice as fast at FF.
 
@@ -1245,7 +1245,7 @@ Every path loses 110 ps. The table gives each class's worst setup slack at SS in
      - worst at 943 ps
      - at 833 ps, unchanged
      - closed by
-   * - SRAM read into its channel register (218 ps access at SS with 10% derate, wire to the wrapper)
+   * - SRAM read into its channel register (218 ps access in the SRAM's only view, which is typical, 240 ps with the 10% derate, and the wire to the wrapper)
      - +627 ps
      - +517 ps
      - nothing needed
@@ -1290,7 +1290,7 @@ Every path loses 110 ps. The table gives each class's worst setup slack at SS in
      - -65 ps, -46 ps
      - thresholds on the read decision, the decision logic beside the east pins
 
-A class that misses by more than about 100 ps after placement would need a pipeline stage. None does at the first placement of the grade (run fast_01). With ideal clocks its worst setup slack at SS was +23 ps, and after the tree and global routing -5.3 ps, on ``cor_valid`` into the input buffer's head gate, which the ECO stage's repair then closed. No stage is therefore added and the latencies of the Pipeline section hold. Each stage added to the lane, accumulator or detector adds one cycle to the report, and one added to the estimator adds one to both the fragment period and the report. The worst report, 685 cycles back to back with the first path at tap 511 (Cycle budget), then leaves 165 cycles against 850, so up to about 160 stages would fit, and the fragment period of 642 cycles leaves 58 against 700.
+A class that misses by more than about 100 ps after placement would need a pipeline stage. None does at the first placement of the grade (run fast_01). With ideal clocks its worst setup slack at SS was +23 ps, and after the tree and global routing -5.3 ps, on ``cor_valid`` into the input buffer's head gate, which the ECO stage's repair then closed. No stage is therefore added and the latencies of the Pipeline section hold. A stage in the lane, the tap stream or the accumulator delays both the previous pass's end and the final pass, so it adds two cycles to the back-to-back report and one to the fragment period. A stage in the estimator adds one to each, and one in the detector adds one to the report only. Read-modify-write stages come in pairs, because reads and writes take alternate cycles of the single port. The fragment period of 642 cycles leaves 58 against 700, so it bounds the stages outside the detector to 58, and the worst report, 685 cycles back to back with the first path at tap 511 (Cycle budget), leaves 165 against 850.
 
 Thresholds
 ~~~~~~~~~~
@@ -1300,17 +1300,17 @@ Synthesis maps for the 833 ps clock with all three thresholds and the same price
 Hold
 ~~~~
 
-Faster cells on short paths take hold slack away. An LVT or SLVT scan flop launches 24 to 38 ps sooner than an RVT one at SS and 9 to 14 ps sooner at FF, so scan paths and register copies between sibling gates, which are short by design, lose that much. The flow repairs hold after global routing with 10 ps of margin at both corners, as the 943 ps block does, and the ECO stage repairs the extracted layout to 13 ps. Both repairs insert RVT buffers, so they add no fast cells of their own. Hold buffers are reported by class with the own clock report, and more of them than the 943 ps block's 1,465 is expected.
+Faster cells on short paths take hold slack away. An LVT or SLVT scan flop launches 24 to 38 ps sooner than an RVT one at SS. At FF the falling output, which binds hold, comes 9.5 ps (LVT) and 15.4 ps (SLVT) sooner at a light load and up to 12.3 and 19.8 ps at heavier loads, so scan paths and register copies between sibling gates, which are short by design, lose that much. After an SLVT launch, the 8 ps uncertainty, the derate and the 10 ps margin, a copy across an antenna branch is left with almost nothing, so hold repair must buffer such copies, and the number of hold buffers is bounded by class in the own clock report. The flow repairs hold after global routing with 10 ps of margin at both corners, as the 943 ps block does, and the ECO stage repairs the extracted layout to 13 ps. Both repairs insert RVT buffers, so they add no fast cells of their own. Hold buffers are reported by class with the own clock report, and more of them than the 943 ps block's 1,465 is expected.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree is built as for the 943 ps block. The aim is the same, an insertion delay of at most 420 ps at SS at every flop, and about 35 ps of skew at the tree step (34 ps on the 943 ps block). A shorter tree would give the port paths more time, since the port budgets are counted from the mean arrival at the registers, but the clock gates sit early in the tree whatever its length.
+The tree is built as for the 943 ps block. The aim is the same, an insertion delay of at most 420 ps at SS at every flop, and about 35 ps of skew at the tree step (34 ps on the 943 ps block). A shorter tree gives the port paths almost nothing, since the port budgets are counted from the mean arrival at the registers and the tree's length cancels, apart from the 5% derate on it. What the port paths into clock gates lose is the gate's lead on the mean, which the tree's structure sets.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Dynamic power scales with the clock, so at 1.2 GHz the same workload in cycles draws 943/833 = 1.13 times the dynamic power of the 943 ps block. The full load of 19.80 mW at TT (run signoff_06) then becomes about 22.4 mW, plus the leakage of the faster cells. Leakage at TT is small in both, so the idle and two-lane ratios stay about as they are (8.0% and 56.3%). The SRAMs are taken at 1.7 mW each, 1.5 mW scaled to 833 ps. The 943 ps block dropped 0.47% at 53.8 mW. With about 13% more current in every cell the drop grows to about 0.55%, well under the 2% limit, on the same grid.
+Dynamic power scales with the clock, so at 1.2 GHz the same workload in cycles draws 943/833 = 1.13 times the dynamic power of the 943 ps block. The full load of 19.80 mW at TT (run signoff_06) then becomes about 22.4 mW, plus the leakage of the faster cells. Leakage at TT is small in both, so the idle and two-lane ratios stay about as they are (8.0% and 56.3%). The grade's limits take each SRAM at 1.7 mW, the 1.5 mW of the requirements scaled from 943 ps to 833 ps. The 943 ps block dropped 0.47% at 53.8 mW. With about 13% more current in every cell the drop grows to about 0.55%, well under the 2% limit, on the same grid.
 
 Unit interfaces
 ---------------
