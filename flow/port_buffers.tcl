@@ -3,7 +3,11 @@
 # its buffer back here.
 set block [ord::get_db_block]
 set added 0
-foreach port [get_ports {cor_* cfg_* cir_ready fp_ready}] {
+set buffered_inputs {cor_* cfg_* cir_ready fp_ready}
+if {[info exists ::env(PORT_BUFFER_INPUTS)]} {
+  set buffered_inputs $::env(PORT_BUFFER_INPUTS)
+}
+foreach port [get_ports $buffered_inputs] {
   if {[get_property $port direction] ne "input"} {
     continue
   }
