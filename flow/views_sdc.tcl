@@ -1,15 +1,22 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(VIEW_SPEF)
-}
+# LAYOUT AT ONE CORNER
+set corner [string toupper $::env(VIEW_CORNER)]
+set ::env(LIB_CORNER) $corner
+set ::env(DESIGN) $::env(VIEW_DEF)
+source $::env(LOAD_DESIGN)
+read_spef $::env(VIEW_SPEF)
 
 # CLOCK REFERENCES
-# The mode's constraints are read as sign-off reads them, so that each port delay's
-# reference register is found on this layout with every corner loaded.
+# The constraints are read as the sign-off reads them, in OpenROAD with one corner loaded.
+# The sign-off procedure picks the register nearest the mean clock arrival of every corner in the
+# session. On the four-lane block 48 registers lie within 0.05 ps of the mean at SS, with
+# late arrivals 3.5 ps apart, so only the sign-off's own pick times the port paths as it
+# does (run views_03).
+# The first mode's pick serves every mode, since the clock tree is the same in all. With
+# scan_en held at 1, as in shift, OpenSTA passes no rising edge through the kit's clock
+# gates, and the gated registers would drop out of the mean.
+set mode_sdcs $::env(MODE_SDCS)
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+read_sdc [lindex $mode_sdcs 0]
 set references {}
 set clocks [expr {[info commands at_mean_arrival] eq "" ? {} : [get_clocks *]}]
 foreach clock $clocks {
@@ -20,7 +27,7 @@ foreach clock $clocks {
     error "no reference register for $name on this layout"
   }
   dict set references $name [get_full_name $pin]
-  puts "Reference of $name: [get_full_name $pin]"
+  puts "Reference of $name at $corner: [get_full_name $pin]"
 }
 
 # STANDALONE SDC
@@ -130,7 +137,7 @@ proc standalone {top_sdc references drop} {
       }
     }
 
-    # The sign-off helper is replaced by its evaluated result, and any other file outside
+    # The sign-off procedure is replaced by its evaluated result, and any other file outside
     # the constraint folder is refused.
     proc run_file {path} {
       set path [file normalize $path]
@@ -184,14 +191,17 @@ proc write_text {path text} {
   close $handle
 }
 
-set mode $::env(MODE)
-set head "# $::env(DESIGN_NAME), $mode mode, written from the project's constraints on the final layout\n"
-write_text $::env(SDC_OUT) $head[standalone $::env(MODE_SDC) $references {}]
-puts "Wrote $::env(SDC_OUT)"
+foreach mode_sdc $mode_sdcs {
+  set name [file rootname [file tail $mode_sdc]]
+  set mode [lindex [split $name _] end]
+  set out [file join $::env(SDC_DIR) ${name}_[string tolower $corner].sdc]
+  set head "# $::env(TOP), $mode mode at $corner, written from the project's constraints on the final layout\n"
+  write_text $out $head[standalone $mode_sdc $references {}]
+  puts "Wrote $out"
 
-# The timing model is written without the port drivers, which would count into every arc.
-if {[info exists ::env(MODEL_SDC_OUT)]} {
-  set head "# $::env(DESIGN_NAME), $mode mode without set_driving_cell, for the timing model\n"
-  write_text $::env(MODEL_SDC_OUT) $head[standalone $::env(MODE_SDC) $references set_driving_cell]
-  puts "Wrote $::env(MODEL_SDC_OUT)"
+  # The timing model is written without the port drivers, which would count into every arc.
+  set out [file join $::env(MODEL_SDC_DIR) ${name}_[string tolower $corner].sdc]
+  set head "# $::env(TOP), $mode mode at $corner without set_driving_cell, for the timing model\n"
+  write_text $out $head[standalone $mode_sdc $references set_driving_cell]
+  puts "Wrote $out"
 }

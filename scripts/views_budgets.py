@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Usage: views_budgets.py MODEL_SDC LIBERTY...
+"""Usage: views_budgets.py MODEL_SDC LIBERTY [MODEL_SDC LIBERTY]...
 
-Each LIBERTY needs timing/NAME.ports beside it, as the session that wrote it leaves it.
+Each LIBERTY is judged against the model SDC before it, that of its corner, and needs
+timing/NAME.ports beside it, as the session that wrote it leaves it.
 """
 import os
 import re
@@ -190,14 +191,14 @@ def session(liberty):
 
 
 def main():
-    if len(sys.argv) < 3:
+    if len(sys.argv) < 3 or len(sys.argv) % 2 == 0:
         raise SystemExit(__doc__.strip())
-    clocks, uncertainty, derate, delays, load = budgets(sys.argv[1])
     faults, notes = [], []
-    print(f"Port arcs at zero input slew and {load:g} fF against the budgets of {sys.argv[1]}.")
-    print("Margin is the slack that the arc leaves at the budget, timer the slack that the same")
-    print("session gave at the port, both in ps. Each group of ports shows its worst bit.\n")
-    for liberty in sys.argv[2:]:
+    print("Port arcs at zero input slew and the output load against the budgets of each view's")
+    print("constraints. Margin is the slack that the arc leaves at the budget, timer the slack that")
+    print("the same session gave at the port, both in ps. Each group of ports shows its worst bit.\n")
+    for sdc, liberty in zip(sys.argv[1::2], sys.argv[2::2]):
+        clocks, uncertainty, derate, delays, load = budgets(sdc)
         view = os.path.basename(liberty)
         arcs = port_arcs(liberty, load)
         slacks, references = session(liberty)
@@ -257,7 +258,7 @@ def main():
                 key = (group, check)
                 if key not in rows or margin < rows[key][4]:
                     rows[key] = (direction, clock, maximum if check == "setup" else minimum, arc, margin, slack)
-        print(view)
+        print(f"{view}, against {sdc} at {load:g} fF")
         print(f"  {'ports':<12} {'dir':<6} {'check':<6} {'clock':<9} {'budget':>7} {'arc':>8} {'margin':>8} {'timer':>8}")
         for (group, check), (direction, clock, budget, arc, margin, slack) in sorted(rows.items()):
             timer = "" if slack is None else f"{slack:8.1f}"

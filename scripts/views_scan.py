@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: views_scan.py NETLIST SDC_DIR OUT"""
+"""Usage: views_scan.py NETLIST OUT MODE=SDC..."""
 import os
 import re
 import sys
@@ -86,25 +86,35 @@ def through_tree(net, drivers, instances, assigned):
     return None, inverted
 
 
-def case_values(sdc_dir):
+def case_values(pairs):
+    """The test controls' values by mode. Every SDC of a mode, one a corner, must agree."""
     values = {}
-    for mode in MODES:
-        path = os.path.join(sdc_dir, f"rfc_{mode}.sdc")
+    for pair in pairs:
+        mode, _, path = pair.partition("=")
+        if mode not in MODES or not path:
+            raise SystemExit(f"{pair}: expected MODE=SDC with a mode of {', '.join(MODES)}")
+        own = {}
         with open(path) as file:
             for line in file:
                 found = re.match(r"\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?(\w+)\}?\]", line)
                 if found:
-                    values[(found.group(2), mode)] = found.group(1)
+                    own[(found.group(2), mode)] = found.group(1)
         for port in CONTROLS:
-            if (port, mode) not in values:
+            if (port, mode) not in own:
                 raise SystemExit(f"{path}: no case analysis on {port}")
+            if values.get((port, mode), own[(port, mode)]) != own[(port, mode)]:
+                raise SystemExit(f"{path}: {port} differs from the other {mode} constraints")
+        values.update(own)
+    for mode in MODES:
+        if (CONTROLS[0], mode) not in values:
+            raise SystemExit(f"no constraints of mode {mode}")
     return values
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) < 4:
         raise SystemExit(__doc__.strip())
-    netlist, sdc_dir, out = sys.argv[1:]
+    netlist, out = sys.argv[1:3]
     ports, instances, assigned = parse(netlist)
     if not instances:
         raise SystemExit(f"{netlist}: no instances read")
@@ -119,7 +129,7 @@ def main():
         if direction == "input":
             input_nets.update([name] if width == 1 else [f"{name}[{bit}]" for bit in range(width)])
     drivers = driver_map(instances)
-    values = case_values(sdc_dir)
+    values = case_values(sys.argv[3:])
 
     # CHAINS
     faults = []
