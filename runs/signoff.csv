@@ -65,3 +65,25 @@ rfc_rev2,setup_slack_ns,0.014652
 rfc_rev2,synth_cells,61383
 rfc_rev2,timed_endpoints,49658
 rfc_rev2,wire_length_um,441369
+rfc_fast,bench_fragment_cycles,642
+rfc_fast,bench_idle_end_ns,6312.1
+rfc_fast,bench_idle_start_ns,2147.1
+rfc_fast,bench_lanes,4
+rfc_fast,bench_report_cycles,373
+rfc_fast,bench_workload_end_ns,5473.2
+rfc_fast,bench_workload_start_ns,412.8
+rfc_fast,cell_area_um2,10882.7
+rfc_fast,core_area_um2,37548.1
+rfc_fast,die_area_um2,38463.4
+rfc_fast,excepted_endpoints,304
+rfc_fast,exceptions,10
+rfc_fast,fragment_cycles_at_four_lanes,642
+rfc_fast,hold_slack_ns,0.010133
+rfc_fast,max_delays_ns,0.833
+rfc_fast,period_ns,0.833
+rfc_fast,power_mw,60.9354
+rfc_fast,report_cycles_at_four_lanes,559
+rfc_fast,setup_slack_ns,0.016745
+rfc_fast,synth_cells,65816
+rfc_fast,timed_endpoints,49640
+rfc_fast,wire_length_um,455810
