@@ -404,3 +404,58 @@ The spare cells of both base layouts, the hold and setup headroom of the base, a
      - low
      - The interface specification of revision 2 states that a write of one clears the bit only once two cycles have passed since the last full-scale word left the output register, and that a set in the same cycle as the write wins.
      - the revision 2 bench run ``saturation`` (clear after the stream has ended)
+
+Eighth review
+-------------
+
+The speed grade ``rfc_fast`` (clk_core at 833 ps with the four-lane block's port budgets) was read in the plan by one reader who had only the requirements and the plan, with the kit's Liberty and LEF for cell figures. The reader worked ``cir_ready`` into ``u_out.read_tap`` with 470 ps of input delay, an SRAM read into its channel register at SS with OCV, hold at FF on scan and register-copy paths after LVT and SLVT swaps, a stage clock gate's enable at 833 ps, and the report latency with every stage the plan might add. The 15 rows of the budget table, ``cor_valid`` into the head gate, the SRAM read and write, the threshold figures, the power ratios, the SLVT count and the crossing bounds came out without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - Worked back from the 943 ps slacks, ``cir_ready`` into ``read_tap`` leaves about 280 ps for logic at 833 ps. With the path delays of earlier layouts (374 to 385 ps) even all-LVT logic misses by 11 to 19 ps, and only nearly all-SLVT logic closes it. The plan had no step for the case where thresholds do not close it.
+     - high
+     - The plan names the fallback: a two-entry skid buffer on the east input, one more cycle in the read round trip and one more FIFO entry, with no change to the report latency. It is built only if the placed and routed timing misses. The grade's layouts closed the path by thresholds and sizing (+19.8 ps at SS into ``u_out.fifo_taps[3]`` in run fast_01), so the RTL is unchanged.
+     - the sign-off of ``rfc_fast`` (setup at SS on every ``cir_ready`` end), run fast_01
+   * - X2
+     - The plan described a stage gate's enable as a valid flop ANDed with the lane mask, about 100 ps of logic, while the class's worst path at 943 ps needed about 500 ps, so the remedy named might not act on the failing path.
+     - medium
+     - The worst enable paths were read at 833 ps before any remedy. They start at the west and east ports (``cor_valid``, ``cor_first``, ``cir_ready``, ``fp_ready``, +9 to +60 ps) and at ``u_ingest.next_k`` into the antenna gates (+75 ps), not at the reset. The lane-mask path from ``cfg_mask[2]`` to lane 2's constant gate, the +70 ps of 943 ps, crosses the core and now has more than 95 ps. The port paths are closed by the ECO stage's repair with 16 ps of setup margin (Speed grade). ``cor_valid`` into the head gate signed off at +9.1 ps on the first layout and at +16.7 ps with that margin (run fast_01).
+     - the sign-off of ``rfc_fast`` (setup at SS on every clock gate enable), run fast_01
+   * - X3
+     - The plan said the antenna gate enable had more than half a period to spare. It had 116 ps at 943 ps.
+     - low
+     - The plan gives the measured slack and what remains at 833 ps.
+     - run signoff_06, the sign-off of ``rfc_fast``
+   * - X4
+     - The hold cost of a fast launch was read from the rising output at FF (9 to 14 ps). The falling output binds and costs 9.5 ps (LVT) and 15.4 ps (SLVT), up to 19.8 ps at heavier loads, which leaves a copy across an antenna branch almost nothing after the uncertainty and the 10 ps margin.
+     - medium
+     - The plan gives the falling-edge figures and relies on the hold repair, which inserts RVT buffers only. The hold buffers are counted by class in the own clock report.
+     - the sign-off of ``rfc_fast`` (hold at FF and SS, func and shift), the own clock report
+   * - X5
+     - The plan let about 160 pipeline stages fit. A stage in the lane, the tap stream or the accumulator costs two report cycles and one cycle of fragment period, read-modify-write stages come in pairs, and the period bounds the stages to 58.
+     - low
+     - The plan gives the cost of a stage by unit and the period as the bound. No stage is added.
+     - the bench's ``test=workload`` and ``test=edges`` figures at 833 ps in the sign-off of ``rfc_fast``
+   * - X6
+     - The SRAM's 218 ps is its only view, which is typical, not SS. With the 10% derate it is 240 ps.
+     - low
+     - The plan says so. The read keeps over 500 ps of slack.
+     - the sign-off of ``rfc_fast`` (SRAM read ends)
+   * - X7
+     - The Floorplan section still said static IR drop was not measured, and the grade's SRAM power of 1.7 mW was not tied to the requirements' 1.5 mW.
+     - low
+     - The plan gives the sign-off's drop and the scaling of 1.5 mW from 943 ps to 833 ps.
+     - the sign-off's IR check of each level
+   * - X8
+     - The plan gave a shorter tree as help for the port paths, but the port budgets count from the mean register arrival, so the tree's length cancels apart from its derate.
+     - low
+     - The plan says that the gate's lead on the mean, not the tree's length, sets what a port path into a clock gate loses.
+     - the own clock report of ``rfc_fast``

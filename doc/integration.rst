@@ -35,9 +35,9 @@ The hand-off views are written by ``make views`` from the final layout after the
    * - ``rfc_top.spef``
      - parasitics extracted from the final layout
      - flat timing with ``rfc_top.v``
-   * - ``sdc/rfc_func.sdc``, ``sdc/rfc_shift.sdc``
-     - the block's constraints by mode
-     - timing ``rfc_top.v`` in each mode
+   * - ``sdc/rfc_func_ss.sdc``, ``sdc/rfc_func_ff.sdc``, ``sdc/rfc_shift_ss.sdc``, ``sdc/rfc_shift_ff.sdc``
+     - the block's constraints by mode and corner
+     - timing ``rfc_top.v`` in each mode at SS and at FF
    * - ``port_budgets.txt``
      - the comparison of each Liberty arc with its port budget
      - review of the timing models
@@ -45,7 +45,7 @@ The hand-off views are written by ``make views`` from the final layout after the
 Constraints
 ~~~~~~~~~~~
 
-We use ``sdc/rfc_func.sdc`` for functional timing and ``sdc/rfc_shift.sdc`` for scan shift. Each file stands alone. It sources no other file, names no path outside the design, and sets the clocks as propagated. The files are written from ``constraints/`` on the final layout. Every port delay counts from the clock arrival at one register of the block (``-reference_pin`` of ``set_input_delay`` and ``set_output_delay``), the register whose arrival lies nearest the mean of its clock at both SS and FF. That register is chosen again for each layout, so its name changes from one layout to the next. The budgets appear in the files as plain numbers, and the timing assumptions below hold for both modes.
+We use ``sdc/rfc_func_ss.sdc`` and ``sdc/rfc_func_ff.sdc`` for functional timing at SS and FF, and ``sdc/rfc_shift_ss.sdc`` and ``sdc/rfc_shift_ff.sdc`` for scan shift. Each file stands alone. It sources no other file, names no path outside the design, and sets the clocks as propagated. The files are written from ``constraints/`` on the final layout. Every port delay counts from the clock arrival at one register of the block (``-reference_pin`` of ``set_input_delay`` and ``set_output_delay``), the register whose arrival lies nearest the mean of its clock at that file's corner, evaluated with that corner alone as the sign-off evaluates it. The register is chosen again for each layout and corner, so its name changes from one layout to the next and may differ between SS and FF (run views_03). The budgets appear in the files as plain numbers, and the timing assumptions below hold for both modes.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ Both values are held by case analysis in the SDC of each mode, and ``rfc_top_sca
 Timing models
 ~~~~~~~~~~~~~
 
-- Each Liberty view is written in a session with one corner loaded, from the final layout with its parasitics and the functional constraints. Shift mode has no model, and the netlist with ``sdc/rfc_shift.sdc`` serves for it.
+- Each Liberty view is written in a session with one corner loaded, from the final layout with its parasitics and the functional constraints of that corner. Shift mode has no model, and the netlist with ``sdc/rfc_shift.sdc`` serves for it.
 - The models are written without ``set_driving_cell``, so the chip counts the driver of each input once, in its own netlist.
 - The setup and hold arcs of the inputs contain the block's 5% OCV derate. The clock-to-output arcs do not, and the chip's own derate applies to them as to any cell. ``port_budgets.txt`` agrees with the block's timer only under this reading.
 - The models leave out exceptions given with ``-through`` or ``-to``. The reset pins are bounded in the SDC by ``set_max_delay`` only, so their arcs in the models carry no budget.
@@ -82,7 +82,7 @@ Scan chains
 Read-back
 ~~~~~~~~~
 
-``make views-check`` reads the views as they stand in ``build/views/`` and writes its logs into ``build/views-check/``. It reads the kit's technology and cell LEFs, the SRAM LEF and ``rfc_top.lef`` with both Liberty views, and compares the pins of the three. It then links ``rfc_top.v`` against the 15 cell libraries and ``fakeram_256x128.lib`` of one corner, reads ``rfc_top.spef`` and times the netlist with one mode's SDC, for each mode at SS and at FF in a session of its own. It fails on a view that does not read or link, on an SDC that sources a file, names a path, names a missing object or gives an error, and on any unconstrained endpoint.
+``make views-check`` reads the views as they stand in ``build/views/`` and writes its logs into ``build/views-check/``. It reads the kit's technology and cell LEFs, the SRAM LEF and ``rfc_top.lef`` with both Liberty views, and compares the pins of the three. It then links ``rfc_top.v`` against the 15 cell libraries and ``fakeram_256x128.lib`` of one corner, reads ``rfc_top.spef`` and times the netlist with the SDC of one mode and corner, for each mode at SS and at FF in a session of its own. It fails on a view that does not read or link, on an SDC that sources a file, names a path, names a missing object or gives an error, and on any unconstrained endpoint.
 
 The worst setup and hold slack of each session are compared with the sign-off report of the same layout (``VIEWS_CHECK_REPORT``, by default ``build/signoff/rfc/report.json``), which must list the DEF that the views were made from. The check fails where a figure is missing, where either slack is negative, or where the two differ by more than 2 ps. On release 1.0 it gave, in ps (run views_02):
 
@@ -214,7 +214,7 @@ Timing assumptions
 - Every input is driven by a BUFx4_ASAP7_75t_R, and every output drives 10 fF.
 - The port delays count from the mean arrival of the clock at the block's registers, not at its clock pin, so the chip's clock tree must be balanced to those registers.
 - The SRAM clock pins hang on the block's clock tree 54 to 130 ps ahead of the flops that drive them at SS on the four-lane layout of release 1.4, each on the net chosen by the SRAM's hold and setup (run clock_tree_01). This is inside the block and asks nothing of the chip.
-- The register port's crossing is bounded by one clk_core period (943 ps) in both directions, with hold cut, and needs nothing from the chip.
+- The register port's crossing is bounded by one clk_core period (943 ps, 833 ps in the speed grade) in both directions, with hold cut, and needs nothing from the chip.
 
 Power
 -----
@@ -272,7 +272,7 @@ The four-lane block is delivered at revision 2 as a metal-only ECO of its releas
 - The 9 flops of revision 2 and about 300 gates between them and the output register are on no scan chain, and ``rdata_hold[11]`` captures an unknown from the sticky bit in a scan pattern, so that bit must be masked in the patterns.
 - The two-lane build stays at revision 1: ``ID`` reads 0x52460102 and ``STATUS`` bit 11 reads zero.
 
-The views of revision 2 are written by ``make views`` with ``VIEW_RESULTS`` set to the revision 2 results (``build/flow/orfs/results/asap7/rfc/rev2``), ``VIEW_VARIANT=rev2`` and ``VIEWS_DIR=build/views_rev2``, and read back with ``VIEWS_CHECK_REPORT`` set to its sign-off report. On the release 1.5 layouts the views of revision 2 and of the two-lane build read back within 2 ps of their sign-off, and those of the four-lane base within 2.5 ps at SS and 2.1 ps at FF on setup, over the 2 ps bound of the read-back (run signoff_06). The worst paths there are scan inputs into antenna 2's branch, whose budget the views' SDC counts from one register for both corners.
+The views of revision 2 are written by ``make views`` with ``VIEW_RESULTS`` set to the revision 2 results (``build/flow/orfs/results/asap7/rfc/rev2``), ``VIEW_VARIANT=rev2`` and ``VIEWS_DIR=build/views_rev2``, and read back with ``VIEWS_CHECK_REPORT`` set to its sign-off report. On the release 1.5 layouts the views of revision 2 and of the two-lane build read back within 2 ps of their sign-off, and those of the four-lane base within 2.5 ps at SS and 2.1 ps at FF on setup, over the 2 ps bound of the read-back (run signoff_06). The views' SDC counted the port budgets from one register for both corners, and that register's late arrival lay 2.4 ps (SS) and 2.1 ps (FF) from that of the register the sign-off takes at each corner. With one SDC a corner the views of all three layouts read back within 0.1 ps (run views_03).
 
 Unity-gain coefficients
 -----------------------

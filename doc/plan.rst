@@ -1290,7 +1290,12 @@ Every path loses 110 ps. The table gives each class's worst setup slack at SS in
      - -65 ps, -46 ps
      - thresholds on the read decision, the decision logic beside the east pins
 
-A class that misses by more than about 100 ps after placement would need a pipeline stage. None does at the first placement of the grade (run fast_01). With ideal clocks its worst setup slack at SS was +23 ps, and after the tree and global routing -5.3 ps, on ``cor_valid`` into the input buffer's head gate, which the ECO stage's repair then closed. No stage is therefore added and the latencies of the Pipeline section hold. A stage in the lane, the tap stream or the accumulator delays both the previous pass's end and the final pass, so it adds two cycles to the back-to-back report and one to the fragment period. A stage in the estimator adds one to each, and one in the detector adds one to the report only. Read-modify-write stages come in pairs, because reads and writes take alternate cycles of the single port. The fragment period of 642 cycles leaves 58 against 700, so it bounds the stages outside the detector to 58, and the worst report, 685 cycles back to back with the first path at tap 511 (Cycle budget), leaves 165 against 850.
+A class that misses by more than about 100 ps after placement would need a pipeline stage. None does at the first placement of the grade (run fast_01). With ideal clocks its worst setup slack at SS was +23 ps, and after the tree and global routing -5.3 ps, on ``cor_valid`` into the input buffer's head gate, which the ECO stage's repair then closed. If ``cir_ready`` into ``read_tap`` were to miss after routing, the east input would get a two-entry skid buffer, which adds one cycle to the read round trip and one FIFO entry and no report cycle. No stage is therefore added and the latencies of the Pipeline section hold. A stage in the lane, the tap stream or the accumulator delays both the previous pass's end and the final pass, so it adds two cycles to the back-to-back report and one to the fragment period. A stage in the estimator adds one to each, and one in the detector adds one to the report only. Read-modify-write stages come in pairs, because reads and writes take alternate cycles of the single port. The fragment period of 642 cycles leaves 58 against 700, so it bounds the stages outside the detector to 58, and the worst report, 685 cycles back to back with the first path at tap 511 (Cycle budget), leaves 165 against 850.
+
+Flow settings
+~~~~~~~~~~~~~
+
+The grade's flow differs from the four-lane block's in two settings of ``flow/fast.mk``. The reset inputs get a port buffer after global placement like the data inputs, because the tree step's repair rebuilt logic straight onto ``rst_core_n``. The ECO stage repairs setup on the extracted layout to 16 ps instead of 12 ps, because the layout tool's reference register for the port budgets lies 3.3 ps from the sign-off's, and ``cor_valid`` into the head gate, repaired to 12 ps, signed off at +9.1 ps. With 16 ps it signed off at +16.7 ps (run fast_01).
 
 Thresholds
 ~~~~~~~~~~
