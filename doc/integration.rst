@@ -315,3 +315,36 @@ The lanes, the accumulators and the estimator run on clocks that are gated by th
 
 The two-lane views were built from the release 1.4 layout and read back within 0.5 ps of the sign-off at SS and FF in both modes (run signoff_05). Their clk_cfg reference register is one of the ``cfg_rdata`` registers (``cfg_rdata[12]`` in release 1.4), so the timer gives those ports about the whole early-late spread of their clock as reconvergence credit, 15.9 ps at SS in release 1.4. The Liberty arcs of ``cfg_rdata`` are that much pessimistic against the block's own timing, with 123.8 ps of hold margin at SS left all the same (run signoff_05).
 
+
+Speed grade
+-----------
+
+``rfc_fast`` is the four-lane block with clk_core at 833 ps (1.2 GHz). It is built from the same RTL as the four-lane block at revision 1, so the registers, the ``ID`` value (0x52460102), the data formats, the scan ports, the pins, the pin sides and the outline (247.428 x 155.453 um) are those of the four-lane block, and the chip can place either grade at the same site. Its views are written by ``make views LEVEL=rfc_fast`` into ``build/views_fast/`` under the four-lane names (``rfc_top.gds``, ``rfc_top.lef``, ``rfc_top_ss.lib``, ``rfc_top_ff.lib``, ``rfc_top.v``, ``rfc_top.spef``), with the constraints as ``sdc/rfc_fast_func_ss.sdc`` and so on. A chip library holds one grade or the other, never both, since the cell names are the same.
+
+The grade differs for the chip in these points:
+
+- clk_core runs at 833 ps. The port budgets are the four-lane block's in absolute terms (west 380 ps, east 470 ps, north 1.8 ns on clk_cfg), so the chip's side of every port keeps its time and the block's side has 110 ps less. The register crossing is bounded by 833 ps.
+- The timing models are those of the grade's own layout, with other arcs, a clk_core latency of 303.6 to 409.4 ps at SS (mean 377.8 ps) over its flops and SRAM clock pins, and other reference registers (own clock report, run fast_01). The chip's clock tree must be balanced to the grade's views.
+- 28.1% of the cells are LVT and 9.3% SLVT, against 22.3% and 6.6%, and the cell area is 10,883 um2 against 10,546 um2.
+- Power at the workload is 60.9 mW with the SRAMs at 1.7 mW each (53.8 mW at 943 ps), and 22.88 mW for the standard cells at TT (19.80 mW), 1.156 times, of which 1.132 is the clock ratio. Two active lanes draw 56.2% and idle 7.2% of that. The static drop is 0.47%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured (run fast_01)
+   * - setup at SS, hold at SS and FF, func and shift
+     - setup at least +10 ps, hold at least +3 ps
+     - +16.7 ps, +13.9 and +10.1 ps
+   * - SLVT share, gated flops
+     - at most 28%, at least 90%
+     - 9.3%, 98.0%
+   * - fragment period, report (four lanes)
+     - at most 700, at most 850 cycles
+     - 642, 559 cycles (as the four-lane block)
+   * - static IR drop, per rail, SRAMs at 1.7 mW
+     - at most 2%
+     - 0.47%, 3.3 mV
+
+The views of the grade read back within 0.1 ps of its sign-off in both modes at SS and FF, with the same reference registers (run fast_01).

@@ -48,3 +48,8 @@ signoff_06,2026-12-25,6_final,16.2,0.0,10.3,0,0,10705.4,release 1.5 four-lane ba
 signoff_06_lanes2,2026-12-25,6_final,24.4,0.0,11.1,0,0,8651.7,same run; two-lane base SIGNOFF PASS 29 with --record; own checks pass with full load 12.47 mW 63.0% open
 signoff_06_rev2,2026-12-25,6_final,14.7,0.0,10.0,0,0,,same run; revision 2 metal ECO SIGNOFF PASS 30 with --record (frozen 8 of 8, goals 8 of 8); own final equivalence inconclusive, listed
 release_1.5,2026-12-25,6_final,16.2,0.0,10.3,0,0,10705.4,clean checkout of dddb1cb with --release: SIGNOFF PASS rfc 30, rfc_lanes2 30, rfc_rev2 31, record 24 of 24 each; DEFs equal to signoff_06; own checks still running when recorded
+views_03,2026-12-25,views,,,,,,,hand-off SDC for each mode and corner evaluated with one corner loaded; read-back of the release 1.5 layouts within 0.1 ps (four lanes had been 2.5 and 2.1 ps off)
+fast_01_place,2026-12-25,3_6_place_repair_timing,23.0,,1.5,,,,speed grade at 833 ps first layout at eight threads after placement repair; ideal clocks; SLVT 9.5%
+fast_01_grt,2026-12-25,5_1_grt,-5.3,,-2.0,1,,,same layout at global routing; worst end cor_valid into the input buffer's head gate
+fast_01_first,2026-12-25,6_final,9.1,,11.0,0,0,10890.0,same layout signed off: SIGNOFF FAIL on the port buffer rule at rst_core_n; setup +9.1 ps on cor_valid into the head gate
+fast_01,2026-12-25,6_final,16.7,0.0,10.1,0,0,10882.7,second layout at seven threads with reset port buffers and 16 ps ECO setup margin; SIGNOFF PASS 29 with --record; own checks pass; full load 22.88 mW two-lane 56.2% idle 7.2%; 740 hold buffers; SLVT 9.3% LVT 28.1%

@@ -1,10 +1,34 @@
 # Pika-RFC
 
-Pika-RFC is the ranging fragment combiner of an 802.15.4ab UWB transceiver. In multi-millisecond ranging it takes the partial channel impulse responses (512 complex taps for each of four antennas) that the correlator delivers for each fragment of a session, aligns every fragment to the running sum in delay and phase, accumulates the fragments in one SRAM per antenna, and then streams the combined CIR east and reports the first path. The main block, `rfc_top`, is one flat ASAP7 hard macro with four correction lanes, closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with eight 256x128 single-port SRAMs and about 60,800 synthesized cells. The same RTL also builds as `rfc_lanes2`, a smaller hard macro with two lanes that serve two antennas each, described below.
+Pika-RFC is the ranging fragment combiner of an 802.15.4ab UWB transceiver. In multi-millisecond ranging it takes the partial channel impulse responses (512 complex taps for each of four antennas) that the correlator delivers for each fragment of a session, aligns every fragment to the running sum in delay and phase, accumulates the fragments in one SRAM per antenna, and then streams the combined CIR east and reports the first path. The main block, `rfc_top`, is one flat ASAP7 hard macro with four correction lanes, closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with eight 256x128 single-port SRAMs and about 60,800 synthesized cells. The same RTL also builds as `rfc_lanes2`, a smaller hard macro with two lanes that serve two antennas each, and as `rfc_fast`, a speed grade of the four-lane block at 833 ps (1.2 GHz) for the same place in the chip, both described below.
 
 ![Routed layout with the spare cell clusters in white](doc/layout.png)
 
 The routed four-lane block is 247.4 x 155.5 um. The SRAMs stand in one row across the middle in face-to-face pairs, ingest sits in the west column, the output and detector in the east column, and the lanes in the strips above and below the row. The white boxes are the clusters of spare cells (run signoff_06).
+
+## Release 1.6
+
+Release 1.6 adds a speed grade of the four-lane block, `rfc_fast`, with clk_core at 833 ps (1.2 GHz) instead of 943 ps. It has the RTL of the four-lane block at revision 1, its ports, pin sides, outline, SRAM row and spare cells, and the same port budgets in absolute terms, so the block's side of every port has 110 ps less. The plan (Speed grade) derives the 833 ps budgets by path class from the 943 ps sign-off, and the design review (Eighth review) lists what a reading of it found. Synthesis at 833 ps and the four-lane flow closed every class by thresholds, sizing and placement, so no pipeline stage was added and the RTL is unchanged. Two settings of the grade's flow differ (run fast_01): the reset inputs get a port buffer, and the ECO stage repairs setup to 16 ps, because the port paths into the input buffer's clock gates signed off 3.3 ps below the layout's view.
+
+![Routed layout of the speed grade](doc/layout_fast.png)
+
+The release also closes two open items of release 1.5. The own equivalence proof of revision 2 is conclusive: the spare flops of the gate plan take the names that synthesis of the patched RTL gives their registers, and the proof fails on a planted wrong gate. The hand-off views write the SDC of each mode for each corner, evaluated with that corner alone, and every level's views read back within 0.1 ps of the sign-off (run views_03). `make signoff` builds and signs off the four configurations, runs the own checks of each, writes a summary of every verdict after all have ended, and ends with status 0 when every item passes or stands in `signoff/pending`.
+
+RELEASE_1_6_RESULT
+
+| figure | speed grade (833 ps) | four lanes (943 ps) | bound |
+|---|---|---|---|
+| setup at SS, func | +16.7 ps | +16.2 ps | at least +10 ps |
+| hold at SS and FF, func and shift | +13.9, +10.1 ps | +14.5, +10.3 ps | at least +3 ps |
+| cells (own count, spares left out), LVT, SLVT | 70,758, 28.1%, 9.3% | 66,309, 22.3%, 6.6% | SLVT at most 28% |
+| hold buffers: between gates, from ports, other | 740: 448, 241, 51 | 1,465: 1,032, 338, 95 | |
+| clk_core insertion at SS, every flop and SRAM pin | 304 to 409 ps | 298 to 422 ps | |
+| standard cells at full load, two-lane run, idle (TT) | 22.88 mW, 56.2%, 7.2% | 19.80 mW, 56.3%, 8.0% | two lanes at most 60%, idle at most 15% |
+| whole block at the workload, IR drop | 60.9 mW (SRAMs at 1.7 mW), 0.47% | 53.8 mW (SRAMs at 1.5 mW), 0.47% | IR at most 2% |
+| leakage of the whole block at TT | 1.13 mW | 1.10 mW | |
+| router and DRC violations, LVS | 0, 0, clean | 0, 0, clean | none |
+
+The grade's figures are from run fast_01 and the four-lane block's from run signoff_06. Standard-cell power at full load is 1.156 times the 943 ps block's: the clock gives 943/833 = 1.132, and the rest comes from about 6% more cells and their faster thresholds. The grade's idle and two-lane figures are held against its own full load.
 
 ## Release 1.5
 
@@ -109,36 +133,34 @@ The interpolator's coefficient rows 1, 2, 14 and 15 now sum to 64 in the design 
 
 ## Targets and results
 
-Every figure below names the run that produced it. The designs are flat, so the sign-off's own timing is their flat timing. The figures are those of the release 1.5 base layouts (run signoff_06, and runs lanes2_01 and lanes2_02 where named). Revision 2 of the four-lane block is in the Release 1.5 table above.
+Every figure below names the run that produced it. The designs are flat, so the sign-off's own timing is their flat timing. The figures are those of the release 1.5 base layouts (run signoff_06, and runs lanes2_01 and lanes2_02 where named), and of the speed grade's layout (run fast_01). Revision 2 of the four-lane block is in the Release 1.5 table above.
 
-| target (specification) | limit | four lanes | two lanes |
-|---|---|---|---|
-| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +16.2 ps | +24.4 ps |
-| setup at SS, shift, 10 ns | >= 0 ps | +743 ps | +698 ps |
-| hold at FF and SS, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +10.3 ps at FF, +14.5 ps at SS | +11.1 ps at FF, +16.6 ps at SS |
-| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.47% | 0.52% |
-| SLVT cells | <= 28% | 6.6% of 66,301, spares left out | 5.8% of 54,002, spares left out |
-| flops behind clock gates | >= 90% | 98.0% | 98.3% |
-| idle standard-cell power | <= 15% of full load | 8.0% of its full load | 10.2% of its own full load |
-| two active lanes, four-lane block | <= 60% of four-lane full load | 56.3% | |
-| two-lane full load (four antennas, same workload case) | <= 60% of four-lane full load | | 12.47 mW, 63.0%, missed (lanes2_02) |
-| first-path report after the final fragment's last tap | <= 850 cycles, 1,400 with two lanes | 373 (workload), 559 (worst bench case) | 909 (workload), 1,095 (worst bench case) |
-| sustained fragment period | <= 700 cycles, 1,400 with two lanes | 642 | 1,178 |
-| synthesized cells | <= 100,000 and 98,000 | 60,836 | 48,743 (49,096 at freeze, lanes2_01) |
-| router and DRC violations, LVS | none | 0, 0, clean | 0, 0, clean |
-| RTL line and branch coverage | >= 90% | 99.9%, 99.7% | 99.9%, 99.7% |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 90%, 90% | 90%, 90% |
-| die, utilization at the floorplan | 1.6:1, 54% | 247.4 x 155.5 um, 54% | 236.9 x 148.9 um, 54% |
+| target (specification) | limit | four lanes | two lanes | speed grade (833 ps, run fast_01) |
+|---|---|---|---|---|
+| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +16.2 ps | +24.4 ps | +16.7 ps at 833 ps |
+| setup at SS, shift, 10 ns | >= 0 ps | +743 ps | +698 ps | +629 ps |
+| hold at FF and SS, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +10.3 ps at FF, +14.5 ps at SS | +11.1 ps at FF, +16.6 ps at SS | +10.1 ps at FF, +13.9 ps at SS |
+| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.47% | 0.52% | 0.47%, SRAMs at 1.7 mW |
+| SLVT cells | <= 28% | 6.6% of 66,301, spares left out | 5.8% of 54,002, spares left out | 9.3% of 70,758, spares left out |
+| flops behind clock gates | >= 90% | 98.0% | 98.3% | 98.0% |
+| idle standard-cell power | <= 15% of full load | 8.0% of its full load | 10.2% of its own full load | 7.2% of its own full load |
+| two active lanes, four-lane block | <= 60% of four-lane full load | 56.3% | | 56.2% of its own full load |
+| two-lane full load (four antennas, same workload case) | <= 60% of four-lane full load | | 12.47 mW, 63.0%, missed (lanes2_02) | |
+| first-path report after the final fragment's last tap | <= 850 cycles, 1,400 with two lanes | 373 (workload), 559 (worst bench case) | 909 (workload), 1,095 (worst bench case) | 373, 559 |
+| sustained fragment period | <= 700 cycles, 1,400 with two lanes | 642 | 1,178 | 642 |
+| synthesized cells | <= 100,000 and 98,000 | 60,836 | 48,743 (49,096 at freeze, lanes2_01) | 65,816 |
+| router and DRC violations, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| RTL line and branch coverage | >= 90% | 99.9%, 99.7% | 99.9%, 99.7% | 99.9%, 99.7% |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 90%, 90% | 90%, 90% | 90%, 90% |
+| die, utilization at the floorplan | 1.6:1, 54% | 247.4 x 155.5 um, 54% | 236.9 x 148.9 um, 54% | 247.4 x 155.5 um, the four-lane outline |
 
 The four-lane block's idle figure is against the four-lane full load, as the specification asks. The two-lane build's idle is held against its own full load, which is stricter.
 
 ## Open items
 
-- **Own equivalence check of revision 2: inconclusive.** The proof of the final netlist against the patched RTL found no relation between the registers without a named reset: the spare flops carry no register names of the RTL, and the sticky bit's reset is logic. The sign-off's equivalence check proves the same netlist equal to the synthesized patched RTL (run signoff_06). Naming the resets for the proof was not tried. The item stands in `signoff/pending`.
 - **Two-lane full load: 63.0% of the four-lane full load (12.47 mW against 19.80 mW), against 60%** (run signoff_06; 63.5% in release 1.4). Three attempts were made (run lanes2_02): branches open while busy (64.9%), lane 1 and accumulators 1 to 3 by pass (65.7%), and every lane, accumulator and the estimator by pass or run (63.2%). The work scales with the longer workload window by 0.586, and the trees above the stage gates of the shared units, the ungated flops and the fragment buffer's SRAM clocks run in every cycle. The item stands in `signoff/pending`, and the own power check prints it as open.
-- **Hold-buffer repeatability: 1,375 on the release 1.4 layout against 864 on a second four-lane placement, 37% apart against 20%** (run clock_tree_01). Release 1.5 has 1,465 on the four-lane base, 128 of them from the repair on the extracted layout. The register copies between gates carry the spread, because the tree builder's branch offsets fall differently on each placement. The item stands in `signoff/pending`.
+- **Hold-buffer repeatability: 1,375 on the release 1.4 layout against 864 on a second four-lane placement, 37% apart against 20%** (run clock_tree_01). Release 1.5 has 1,465 on the four-lane base, 128 of them from the repair on the extracted layout, and the speed grade's layout 740 (run fast_01). The register copies between gates carry the spread, because the tree builder's branch offsets fall differently on each placement. The item stands in `signoff/pending`.
 - **Revision 2 and scan.** The 9 spare flops of revision 2 and about 300 gates between them and the output register are on no scan chain, and `rdata_hold[11]` captures an unknown from the sticky bit in a scan pattern, so that bit must be masked (design review, S5).
-- **Views read-back of the four-lane base: setup differs from the sign-off's by 2.5 ps at SS and 2.1 ps at FF, against the 2 ps bound of `make views-check`.** The worst path at SS is a scan input into antenna 2's branch, and the views' SDC counts the port budgets from one register for both corners (`u_lane2.u_interp.g_tap[3].held_i[21]`), where the sign-off takes the mean-arrival register of each corner; we take that for the cause (run signoff_06). The two-lane views read back within the bound.
 - **Two-lane clk_core insertion: 342 to 425 ps at SS, against the aim of 420 ps** (own clock report, run signoff_06; 416 to 470 ps in release 1.4).
 - Static IR is fed over all M9 straps of each block; the chip's bump pitch is not modelled.
 
@@ -150,7 +172,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's tests (with the test of the revision 2 gate plan) and the unit testbenches, lays out the revision 2 copy and runs its model tests and bench case, then for each level, side by side, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit dddb1cb with an empty HOME it passed in 31 minutes, beside a release run of the same commit, with the default of seven cores for each level (16 minutes alone on release 1.4).
 
-Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes) or `LEVEL=rfc_lanes2`; `make signoff` covers both and revision 2.
+Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes), `LEVEL=rfc_lanes2` or `LEVEL=rfc_fast`; `make signoff` covers the three and revision 2.
 
 | target | what it builds |
 |---|---|
@@ -163,7 +185,7 @@ Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes)
 | `make own-checks` | the project's own checks on the signed-off layout of the level |
 | `make metal-eco` | revision 2 on the four-lane base layout, by the metal-only ECO on spare cells |
 | `make metal-eco-report` | spares used and left, rerouted nets, added wire and slack before and after the metal ECO |
-| `make signoff` | both levels to GDS with their ECO stages and revision 2, the three sign-off runs side by side and the own checks |
+| `make signoff` | the three levels to GDS with their ECO stages and revision 2, the four sign-off runs side by side, the own checks of each and a summary of every verdict (`build/signoff/summary.txt`) |
 
 Each step restarts from the stage whose inputs changed. `build/` holds every result and is not committed.
 
@@ -181,7 +203,7 @@ The flow needs the machine's `signoff` command, which is the project's sign-off,
 | `tb/` | the top-level testbench, its test plan and the SRAM simulation model |
 | `tests/` | the model's tests, the unit testbenches and the generated cases |
 | `constraints/` | the SDC by mode |
-| `flow/` | the flow settings of each level (`config.mk`, `lanes2.mk`, shared `common.mk`) and the floorplan, spare cell, power grid, scan, clock tree, ECO and metal ECO scripts |
+| `flow/` | the flow settings of each level (`config.mk`, `lanes2.mk`, `fast.mk`, shared `common.mk`) and the floorplan, spare cell, power grid, scan, clock tree, ECO and metal ECO scripts |
 | `eco/` | revision 2 as a patch of the RTL, model, testbench and interface specification, its make include, and its logic difference as a plan of spare gates |
 | `scripts/` | the project's own checks: scan shift, four-state reset, SLVT share, clock gating, power ratios and breakdown, clock report, floorplan, view scripts |
 | `signoff/` | the locked limits and sign-off configuration of each level, and the open items |
