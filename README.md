@@ -14,7 +14,7 @@ Release 1.6 adds a speed grade of the four-lane block, `rfc_fast`, with clk_core
 
 The release also closes two open items of release 1.5. The own equivalence proof of revision 2 is conclusive: the spare flops of the gate plan take the names that synthesis of the patched RTL gives their registers, and the proof fails on a planted wrong gate. The hand-off views write the SDC of each mode for each corner, evaluated with that corner alone, and every level's views read back within 0.1 ps of the sign-off (run views_03). `make signoff` builds and signs off the four configurations, runs the own checks of each, writes a summary of every verdict after all have ended, and ends with status 0 when every item passes or stands in `signoff/pending`.
 
-RELEASE_1_6_RESULT
+The clean-checkout release run of release 1.6 is recorded in `runs/release_1.6.rst`.
 
 | figure | speed grade (833 ps) | four lanes (943 ps) | bound |
 |---|---|---|---|
