@@ -12,6 +12,8 @@ Release 1.6 adds a speed grade of the four-lane block, `rfc_fast`, with clk_core
 
 ![Routed layout of the speed grade](doc/layout_fast.png)
 
+The speed grade's routed layout keeps the four-lane floorplan, SRAM row and spare clusters (white), with 70,758 cells on the same outline (run fast_01).
+
 The release also closes two open items of release 1.5. The own equivalence proof of revision 2 is conclusive: the spare flops of the gate plan take the names that synthesis of the patched RTL gives their registers, and the proof fails on a planted wrong gate. The hand-off views write the SDC of each mode for each corner, evaluated with that corner alone, and every level's views read back within 0.1 ps of the sign-off (run views_03). `make signoff` builds and signs off the four configurations, runs the own checks of each, writes a summary of every verdict after all have ended, and ends with status 0 when every item passes or stands in `signoff/pending`.
 
 The clean-checkout release run of release 1.6 is recorded in `runs/release_1.6.rst`.
@@ -170,7 +172,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests (with the test of the revision 2 gate plan) and the unit testbenches, lays out the revision 2 copy and runs its model tests and bench case, then for each level, side by side, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit dddb1cb with an empty HOME it passed in 31 minutes, beside a release run of the same commit, with the default of seven cores for each level (16 minutes alone on release 1.4).
+It runs the reference model's tests (with the test of the revision 2 gate plan) and the unit testbenches, lays out the revision 2 copy and runs its model tests and bench case, then for each of the three levels, side by side on five cores each, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit bf9662e with an empty HOME and nothing else running it passed in 18 minutes (1,082 s). The model tests, unit benches and the revision 2 copy took the first 2 minutes, and the three levels the other 16, of which the sign-off's function checks took about 9 (mutants alone 8 to 9 minutes a level) and the layout through global placement with its checks the rest.
 
 Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes), `LEVEL=rfc_lanes2` or `LEVEL=rfc_fast`; `make signoff` covers the three and revision 2.
 
