@@ -163,7 +163,9 @@ outweigh. It was not studied further.
 
 The own clock report gives clk_core 303.6 to 409.4 ps at SS over every flop and SRAM
 clock pin (mean 377.8 ps) with 1,029 tree buffers, against 298 to 422 ps on the 943 ps
-block. Standard-cell power at full load rose from 19.80 to 22.88 mW, 1.156 times. The clock
+block. The sign-off gives a clk_core latency of 353.1 ps at SS with 49.8 ps of skew and 29.7 ps
+of port skew (372.2, 45.1 and 23.1 ps on the 943 ps block), and 3.85 mW of clock power at
+the workload (3.53 mW). Standard-cell power at full load rose from 19.80 to 22.88 mW, 1.156 times. The clock
 alone gives 943/833 = 1.132, and the rest comes from about 6% more cells and their faster
 thresholds. The sign-off's leakage of the whole block at TT was 1.13 mW against 1.10 mW.
 

@@ -25,6 +25,7 @@ The clean-checkout release run of release 1.6 is recorded in `runs/release_1.6.r
 | cells (own count, spares left out), LVT, SLVT | 70,758, 28.1%, 9.3% | 66,309, 22.3%, 6.6% | SLVT at most 28% |
 | hold buffers: between gates, from ports, other | 740: 448, 241, 51 | 1,465: 1,032, 338, 95 | |
 | clk_core insertion at SS, every flop and SRAM pin | 304 to 409 ps | 298 to 422 ps | |
+| clk_core latency, skew, port skew at SS (sign-off), clock power at the workload | 353.1, 49.8, 29.7 ps, 3.85 mW | 372.2, 45.1, 23.1 ps, 3.53 mW | |
 | standard cells at full load, two-lane run, idle (TT) | 22.88 mW, 56.2%, 7.2% | 19.80 mW, 56.3%, 8.0% | two lanes at most 60%, idle at most 15% |
 | whole block at the workload, IR drop | 60.9 mW (SRAMs at 1.7 mW), 0.47% | 53.8 mW (SRAMs at 1.5 mW), 0.47% | IR at most 2% |
 | leakage of the whole block at TT | 1.13 mW | 1.10 mW | |
