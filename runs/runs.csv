@@ -53,3 +53,4 @@ fast_01_place,2026-12-25,3_6_place_repair_timing,23.0,,1.5,,,,speed grade at 833
 fast_01_grt,2026-12-25,5_1_grt,-5.3,,-2.0,1,,,same layout at global routing; worst end cor_valid into the input buffer's head gate
 fast_01_first,2026-12-25,6_final,9.1,,11.0,0,0,10890.0,same layout signed off: SIGNOFF FAIL on the port buffer rule at rst_core_n; setup +9.1 ps on cor_valid into the head gate
 fast_01,2026-12-25,6_final,16.7,0.0,10.1,0,0,10882.7,second layout at seven threads with reset port buffers and 16 ps ECO setup margin; SIGNOFF PASS 29 with --record; own checks pass; full load 22.88 mW two-lane 56.2% idle 7.2%; 740 hold buffers; SLVT 9.3% LVT 28.1%
+release_1.6,2026-12-26,6_final,16.7,0.0,10.1,0,0,10882.7,clean checkout of 49e51f2 with --release in 78 min: SIGNOFF PASS rfc 30 rfc_lanes2 30 rfc_fast 30 rfc_rev2 31 record 24 of 24 each; every own check passes (two-lane workload ratio listed open); exit 0; base netlists and DEFs equal release 1.5 and the grade equal to fast_01

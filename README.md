@@ -16,7 +16,7 @@ The speed grade's routed layout keeps the four-lane floorplan, SRAM row and spar
 
 The release also closes two open items of release 1.5. The own equivalence proof of revision 2 is conclusive: the spare flops of the gate plan take the names that synthesis of the patched RTL gives their registers, and the proof fails on a planted wrong gate. The hand-off views write the SDC of each mode for each corner, evaluated with that corner alone, and every level's views read back within 0.1 ps of the sign-off (run views_03). `make signoff` builds and signs off the four configurations, runs the own checks of each, writes a summary of every verdict after all have ended, and ends with status 0 when every item passes or stands in `signoff/pending`.
 
-The clean-checkout release run of release 1.6 is recorded in `runs/release_1.6.rst`.
+**Release 1.6 is commit 49e51f2.** From a clean checkout with `build/` empty and an empty HOME, `make signoff SIGNOFF_ARGS=--release` rebuilt the three levels from synthesis to GDS and revision 2 by the metal ECO, and the four sign-off runs gave SIGNOFF PASS with the release bars and the record compared (four lanes 30 passed, two lanes 30, speed grade 30, revision 2 31). Every own check passed on each of the four layouts, the two-lane workload ratio as listed in `signoff/pending` (Open items), and the run ended with status 0 after 78 minutes (run release_1.6). The synthesized netlists and final DEFs of the three release 1.5 layouts equal release 1.5's, and the speed grade's equal those of run fast_01. Later commits change only documents and run records.
 
 | figure | speed grade (833 ps) | four lanes (943 ps) | bound |
 |---|---|---|---|
