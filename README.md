@@ -37,7 +37,7 @@ The grade's figures are from run fast_01 and the four-lane block's from run sign
 
 Release 1.5 prepares both blocks for a late change in the metal masks alone, and makes one. Both base layouts now hold spare cells: clusters of RVT gates, one scan flop and a tie cell on a grid over every standard-cell region, weighted by the logic of each region, placed after the power grid and fixed before global placement (83 clusters and 1,743 cells on the four-lane block, 61 and 1,281 on the two-lane build). The ECO stage of the base flow now repairs setup and hold on the extracted layout with 12 ps and 13 ps of margin, derived from the per-end gap between the layout's views and the sign-off on the release 1.4 layouts, with the port budgets counted from the same register as the sign-off's (run headroom_01). The same stage gives a clock gate's far loads to a buffer beside the gate, after an SRAM clock hung on antenna 2's gate had put that branch 150 ps behind the others. Revision 2 of the four-lane block (`STATUS` bit 11 `SATURATED` and `ID` 0x52460204) is then built into the four-lane base layout on spare cells and wires alone: 301 gates in two stages of one cycle, 66 spare buffers on long wires and 9 spare flops, with 571 nets rerouted and no cell added, moved or resized (run metal_eco_01). Its RTL, model, testbench and interface change live as a patch in `eco/`, which make applies to a copy of the repository. The two-lane build keeps revision 1. The plan (Spare cells and metal ECOs) derives the spares, the ECO flow and the margins, and the design review (Seventh review) lists what a reading of it found.
 
-**Release 1.5 is commit dddb1cb.** From a clean checkout with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt both base levels and revision 2 from synthesis to GDS, and the three sign-off runs gave SIGNOFF PASS with the release bars and the record compared (four-lane base 30 passed, two-lane base 30, revision 2 31) on layouts whose DEFs equal those of run signoff_06 (run release_1.5). On the same layouts the own checks passed, except the final-netlist equivalence of revision 2, whose proof was inconclusive (Open items); the release run's own checks were still running when it was recorded. Later commits change only documents and run records.
+**Release 1.5 is commit dddb1cb.** From a clean checkout with `build/` empty, `make signoff SIGNOFF_ARGS=--release` rebuilt both base levels and revision 2 from synthesis to GDS, and the three sign-off runs gave SIGNOFF PASS with the release bars and the record compared (four-lane base 30 passed, two-lane base 30, revision 2 31) on layouts whose DEFs equal those of run signoff_06 (run release_1.5). On the same layouts the own checks passed, except the final-netlist equivalence of revision 2, whose proof was inconclusive (made conclusive in release 1.6); the release run's own checks were still running when it was recorded. Later commits change only documents and run records.
 
 | figure | four lanes 1.4 | four lanes 1.5 | revision 2 | two lanes 1.4 | two lanes 1.5 | bound |
 |---|---|---|---|---|---|---|
