@@ -173,7 +173,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests (with the test of the revision 2 gate plan) and the unit testbenches, lays out the revision 2 copy and runs its model tests and bench case, then for each of the three levels, side by side on five cores each, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit bf9662e with an empty HOME and nothing else running it passed in 18 minutes (1,082 s). The model tests, unit benches and the revision 2 copy took the first 2 minutes, and the three levels the other 16, of which the sign-off's function checks took about 9 (mutants alone 8 to 9 minutes a level) and the layout through global placement with its checks the rest.
+It runs the reference model's tests (with the test of the revision 2 gate plan) and the unit testbenches, lays out the revision 2 copy and runs its model tests and bench case, then for each of the three levels, side by side on five cores each, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit bf9662e with an empty HOME and nothing else running it passed in 18 minutes (1,082 s). The model tests, unit benches and the revision 2 copy took the first 2 minutes, and the three levels the other 16, of which the sign-off's function checks took about 9 (mutants alone 8 to 9 minutes a level) and the layout through global placement with its checks the rest. On the machine that made the release 1.6 run, a clean clone of commit ea3ec7b with an empty HOME passed in 12 minutes (717 s): about 1.5 minutes before the three levels and 10.5 for them.
 
 Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes), `LEVEL=rfc_lanes2` or `LEVEL=rfc_fast`; `make signoff` covers the three and revision 2.
 
