@@ -319,7 +319,7 @@ The two-lane views were built from the release 1.4 layout and read back within 0
 Speed grade
 -----------
 
-``rfc_fast`` is the four-lane block with clk_core at 833 ps (1.2 GHz). It is built from the same RTL as the four-lane block at revision 1, so the registers, the ``ID`` value (0x52460102), the data formats, the scan ports, the pins, the pin sides and the outline (247.428 x 155.453 um) are those of the four-lane block, and the chip can place either grade at the same site. Its views are written by ``make views LEVEL=rfc_fast`` into ``build/views_fast/`` under the four-lane names (``rfc_top.gds``, ``rfc_top.lef``, ``rfc_top_ss.lib``, ``rfc_top_ff.lib``, ``rfc_top.v``, ``rfc_top.spef``), with the constraints as ``sdc/rfc_fast_func_ss.sdc`` and so on. A chip library holds one grade or the other, never both, since the cell names are the same.
+``rfc_fast`` is the four-lane block with clk_core at 833 ps (1.2 GHz). It is built from the same RTL as the four-lane block at revision 1, so the registers, the ``ID`` value (0x52460104), the data formats, the scan ports, the pins, the pin sides and the outline (247.428 x 155.453 um) are those of the four-lane block, and the chip can place either grade at the same site. Its views are written by ``make views LEVEL=rfc_fast`` into ``build/views_fast/`` under the four-lane names (``rfc_top.gds``, ``rfc_top.lef``, ``rfc_top_ss.lib``, ``rfc_top_ff.lib``, ``rfc_top.v``, ``rfc_top.spef``), with the constraints as ``sdc/rfc_fast_func_ss.sdc`` and so on. A chip library holds one grade or the other, never both, since the cell names are the same.
 
 The grade differs for the chip in these points:
 

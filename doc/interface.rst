@@ -108,7 +108,7 @@ Ports
 Correlator bus
 --------------
 
-A tap transfers in each ``clk_core`` cycle in which ``cor_valid`` and ``cor_ready`` are both high. A fragment is 512 transfers, tap 0 first, and ``cor_first`` and the header are high and valid with tap 0 only. The correlator must hold ``cor_data``, ``cor_first`` and the header while ``cor_valid`` is high and ``cor_ready`` low.
+A tap transfers in each ``clk_core`` cycle in which ``cor_valid`` and ``cor_ready`` are both high. A fragment is 512 transfers, tap 0 first, and ``cor_first`` and the header are high and valid with tap 0 only. The correlator must hold ``cor_data``, ``cor_first`` and the header while ``cor_valid`` is high and ``cor_ready`` low. It may lower ``cor_valid`` without a transfer.
 
 ``cor_ready`` comes straight from a flop, and every west input goes straight into a flop, because the west budgets leave no time for logic at the edge. The block takes beats into a two-entry input buffer and decides on them there. A first tap that must wait stays in the buffer, so ``cor_ready`` falls once the buffer is full, which is one or two transfers after that first tap. A first tap waits in these cases:
 
@@ -117,14 +117,14 @@ A tap transfers in each ``clk_core`` cycle in which ``cor_valid`` and ``cor_read
 
 Once a waiting first tap has left the buffer, ``cor_ready`` rises and stays high for the rest of the fragment while the correlator keeps ``cor_valid`` high. ``cor_ready`` is low while the core reset is asserted and until its synchronizer releases.
 
-A beat with ``cor_first`` high always starts a new fragment. If the previous fragment had fewer than 512 taps, it is discarded and its session becomes invalid, and ``FRAME`` is set when that next first tap is accepted. That first tap then also sets ``ORDER`` unless it is a fragment 0, since no other number is expected in an invalid session. Beats with ``cor_first`` low that follow a reset or a complete fragment are accepted and discarded, and also set ``FRAME``. A fragment whose number is not the one expected (k = 0, or the number after the last one accepted, below N) is accepted, discarded and sets ``ORDER``, and its session becomes invalid until the next fragment 0. A fragment with k >= 1 that arrives when no session is open, after a reset or after a complete session, therefore sets ``ORDER``. A fragment 0 always starts a new session, abandoning one that is incomplete. An invalid or abandoned session streams no CIR and gives no report.
+A beat with ``cor_first`` high always starts a new fragment. If the previous fragment had fewer than 512 taps, it is discarded and its session becomes invalid, and ``FRAME`` is set when that next first tap is accepted. That first tap then also sets ``ORDER`` unless it is a fragment 0, since no other number is expected in an invalid session. Beats with ``cor_first`` low that follow a reset or a complete fragment are accepted and discarded, and also set ``FRAME``. They leave the session as it was. A fragment whose number is not the one expected (k = 0, or the number after the last one accepted, below N) is accepted, discarded and sets ``ORDER``, and its session becomes invalid until the next fragment 0. A fragment with k >= 1 that arrives when no session is open, after a reset or after a complete session, therefore sets ``ORDER``. A session whose last fragment has been taken in whole still streams its CIR and gives its report. A fragment 0 always starts a new session, abandoning one that is incomplete. An invalid or abandoned session streams no CIR and gives no report.
 
 East interfaces
 ---------------
 
 The CIR of a valid session streams after its final pass: 512 beats, tap 0 first, with ``cir_last`` on tap 511. ``cir_data``, ``cir_last`` and ``cir_valid`` hold while ``cir_ready`` is low. Backpressure may be held for any time, and the block then accepts no new fragment 0 until the stream has ended.
 
-The report of a valid session is one transfer, in the cycle where ``fp_valid`` and ``fp_ready`` are high. ``fp_found``, ``fp_index`` and ``fp_frac`` hold while ``fp_valid`` is high. The report is raised as soon as the detector has decided, which is before the CIR stream begins. The first-path position is ``fp_index`` - ``fp_frac`` / 256 taps. ``fp_valid`` rises at most 850 clk_core cycles after the cycle in which the final fragment's last tap transferred on the bus, whatever ``fp_ready`` does.
+The report of a valid session is one transfer, in the cycle where ``fp_valid`` and ``fp_ready`` are high. ``fp_found``, ``fp_index`` and ``fp_frac`` hold while ``fp_valid`` is high. The report is raised as soon as the detector has decided, so a first path at tap 502 or later can be reported after the first CIR beat. The first-path position is ``fp_index`` - ``fp_frac`` / 256 taps. ``fp_valid`` rises at most 850 clk_core cycles after the cycle in which the final fragment's last tap transferred on the bus, whatever ``fp_ready`` does.
 
 The two east channels are independent, and either may be accepted first.
 
@@ -252,13 +252,13 @@ Addresses are word addresses on ``cfg_addr``. Unused addresses read as zero and 
      - [8:0] index, [23:16] fraction, [31] found
      - RO
      - 0
-     - last report
+     - last report, taken when it is accepted
 
 Clamps and the ignored write of 0 read the register's field bits only, and bits outside the field are dropped. ``EST_WINDOW`` written as 0x200 therefore stores 0, and ``FRAG_COUNT`` written as 0x100 is ignored.
 
 ``STATUS`` busy is high while a session is open or the block is not idle. A session is open from the acceptance of its fragment 0's first tap until its last fragment has been taken in whole, or until it is abandoned or made invalid. The block is idle when every pass has written back, the last CIR has streamed out and the last report has been accepted.
 
-``LAST_RESIDUAL`` and ``LAST_MAGNITUDE`` are written at the end of every estimator run, and ``FIT_LIMIT`` is set by every run that hits the fit limit. This includes runs whose M(0) is not above ``EST_THRESHOLD``, so that the header's P and Dp are applied, and runs in a session that is later abandoned or made invalid.
+``LAST_RESIDUAL`` and ``LAST_MAGNITUDE`` are written at the end of every estimator run, and ``FIT_LIMIT`` is set by every run that hits the fit limit. This includes runs whose M(0) is not above ``EST_THRESHOLD``, so that the header's P and Dp are applied, and runs in a session that is later abandoned or made invalid. A fragment taken in whole runs its estimate even when a later fragment makes its session invalid or abandons it before the run starts.
 
 Collisions and ordering
 -----------------------
@@ -277,5 +277,5 @@ Resets
 - A core reset (``rst_core_n`` low) clears every core register to its reset value, abandons any session, and drops ``cor_ready``, ``cir_valid`` and ``fp_valid`` at once. The SRAM contents are kept but are no longer valid. A register access that the host side still holds is taken again by the core once it leaves reset, because the request level stays up and the payload is held.
 - A register write whose handshake overlaps a core reset ends as its ``cfg_ack`` shows. If ``cfg_ack`` rises before ``rst_core_n`` rises again, the register holds its reset value after the reset. If it rises later, the register holds the written value. An acknowledge during the reset comes only from a write that the core carried out before the reset began, which the reset then clears. A write that the core had not yet carried out is taken again after the reset and acknowledged then. Which case a write meets depends on the phase of the two clocks.
 - A read acknowledged during the core reset returns the value from before it, and a read taken again after the reset returns the value after it.
-- A ``clk_cfg`` reset (``rst_cfg_n`` low) drops ``cfg_ack`` at once and withdraws the request level. If the core had already seen the request, it completes the access with the held payload and then lowers its acknowledge. The core function is not disturbed.
+- A ``clk_cfg`` reset (``rst_cfg_n`` low) drops ``cfg_ack`` at once and withdraws the request level. If the core had already seen the request, it completes the access with the held payload and then lowers its acknowledge. The core function is not disturbed. A request that the host still holds when the reset ends is issued again, so an access that the core had already completed is done twice.
 - Either reset must be held for at least 16 ``clk_cfg`` cycles (64 ns). The first access after a reset may be offered in the first cycle after the reset pin rises, and waits until the synchronizers have released.

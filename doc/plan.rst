@@ -283,7 +283,7 @@ Accumulator
   An even tap from the lane waits one cycle for its odd partner. In a merging pass the read of the word goes out with the even tap and returns, registered, three cycles later. The sum is written two cycles after the odd tap. Reads and writes therefore take alternate cycles of the single port. The written taps go to the detector as the write-back stream, each 4 cycles after the lane produced it, and ``wb_last`` comes with tap 511. The pass ends one cycle later.
 
 First-path detector
-  Each write-back tap passes capture, the output shift, the antenna magnitudes and the sum m in four stages. Three delay stages then hold m back until the threshold of the last noise tap is ready, since the threshold needs the noise sum and two more stages for the product (two 27 x 6 partial products, then their sum and the shift). The compare stage decides 8 cycles after the deciding tap's write-back. ``fp_valid`` rises one cycle later when the fraction is 0 or no tap crossed, and 19 cycles after the write-back when the fraction has to be divided (nine steps of a restoring divider).
+  Each write-back tap passes capture, the output shift, the antenna magnitudes and the sum m in four stages. Three delay stages then hold m back until the threshold of the last noise tap is ready, since the threshold needs the noise sum and two more stages for the product (two 27 x 6 partial products, then their sum and the shift). The compare stage decides 8 cycles after the deciding tap's write-back (tap SE when no tap crosses). ``fp_valid`` rises one cycle later when the fraction is 0 or no tap crossed, and 19 cycles after the write-back when the fraction has to be divided (nine steps of a restoring divider).
 
 Output
   The output starts the cycle after ``wb_last`` of the final pass. It issues one read of all four accumulators every other cycle, and each word gives two taps through one pair of shifters per antenna. The first beat is valid 8 cycles after the start, and with ``cir_ready`` high the last of the 512 beats is valid 519 cycles after the start. An 8-tap FIFO covers the round trip from a read decision to the beat, so ``cir_ready`` backpressure only stops new reads and never one already issued.
@@ -322,7 +322,7 @@ The figures are printed by the top-level testbench on the RTL. The fragment peri
 
 In a back-to-back session the pass of fragment k-1 starts in cycle L. It keeps the accumulators busy for 536 cycles: 5 to the first tap, 514 more to the last of the 515 taps, 12 in the lane, 4 to the last write-back and one to end the pass. Fragment k's first tap leaves the input buffer in L+1, so its last tap transfers in L+511 at the earliest and the fragment is pending from L+514. Its estimator starts when the pass ends, in L+536, and its own pass starts 94 + 12 cycles later, in L+642. This is the measured period.
 
-For the report we count from T, the cycle in which the final fragment's last tap transfers, to the rise of ``fp_valid``. Back to back, T is L+511, so the estimator can start only at T + 25, when the previous pass ends, and the final pass starts at T + 25 + 94 + 12 = T + 131. Tap n of that pass is written back at T + 131 + 5 + 3 + 12 + 4 + n = T + 155 + n, and the report follows 19 cycles later, at T + 174 + n. This gives 373 at tap 199, as measured, and 685 at tap 511. The margin against 850 is 165 cycles. A session of one fragment needs no estimate and no wait, so its report leaves at T + 58 + n, or T + 48 + n when no tap crosses. That gives the 559 cycles of ``fp_edges_noise_end``, whose search ends at tap 511.
+For the report we count from T, the cycle in which the final fragment's last tap transfers, to the rise of ``fp_valid``. Back to back, T is L+511, so the estimator can start only at T + 25, when the previous pass ends, and the final pass starts at T + 25 + 94 + 12 = T + 131. Tap n of that pass is written back at T + 131 + 5 + 3 + 12 + 4 + n = T + 155 + n, and the report follows 19 cycles later, at T + 174 + n. This gives 373 at tap 199, as measured, and 685 at tap 511. The margin against 850 is 165 cycles. A session of one fragment needs no estimate and no wait, so its report leaves at T + 58 + n, or T + 48 + SE when no tap crosses. That gives the 559 cycles of ``fp_edges_noise_end``, whose search ends at tap 511.
 
 Lane count
 ----------
