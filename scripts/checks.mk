@@ -76,7 +76,12 @@ spares:
 	  $(CHECK_TOOL) scripts/spares.tcl
 
 # A ratio over its limit fails, unless signoff/pending lists it under LEVEL-power-RUN with its
-# figure and cause, as a target missed after three attempts; it is then printed as open.
+# figure and cause, as a target missed after three attempts; it is then printed as open. The run
+# counts only when its log holds the three run figures and the closing count of failed ratios:
+# it passes with exit 0 and no failed ratio, and it is open with exit 1 when every failed ratio
+# is parsed and listed. Any other end, a crash, a kill or a missing line among them, fails.
+POWER_LOG = $(CHECKS_DIR)/power/power.log
+
 power-ratios:
 	$(if $(POWER_REFERENCE),@test -f $(POWER_REFERENCE) || \
 	  { echo "FAIL no four-lane power figure: no $(POWER_REFERENCE) (make power-ratios LEVEL=rfc)"; exit 1; })
@@ -85,21 +90,38 @@ power-ratios:
 	env $(CHECK_ENV) DESIGN=$(POWER_NETLIST) SDC=$(POWER_SDC) SPEF=$(POWER_SPEF) \
 	  LIB_CORNER=$(POWER_CORNER) OUT_DIR=$(CHECKS_DIR)/power SAIF_SCOPE=rfc_power_window/bench/dut \
 	  IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) TWO_LANE_LIMIT_PCT=$(TWO_LANE_LIMIT_PCT) FOUR_LANE_LOG=$(POWER_REFERENCE) \
-	  $(CHECK_TOOL) scripts/power_ratios.tcl > $(CHECKS_DIR)/power/power.log 2>&1 || status=1; \
-	grep -E "^(cell power|parasitics|no parasitics|four-lane|workload|two_lane|idle|pass|record|FAIL|Error)\b" \
-	  $(CHECKS_DIR)/power/power.log; \
-	if [ $$status -ne 0 ] && ! grep -q "^Error" $(CHECKS_DIR)/power/power.log; then \
+	  $(CHECK_TOOL) scripts/power_ratios.tcl > $(POWER_LOG) 2>&1 || status=$$?; \
+	test -f $(POWER_LOG) || { echo "FAIL power ratios: no log $(POWER_LOG) (exit $$status)"; exit 1; }; \
+	grep -E "^(cell power|parasitics|no parasitics|four-lane|workload|two_lane|idle|pass|record|FAIL|Error|ratios)\b" \
+	  $(POWER_LOG); \
+	runs=$$(grep -cE "^(workload|two_lane|idle) +[0-9.]+ mW over " $(POWER_LOG)); \
+	fails=$$(grep -c "^FAIL" $(POWER_LOG)); \
+	parsed=$$(grep -cE "^FAIL (workload|two_lane|idle) +[0-9.]+% of [a-z -]+, limit [0-9.]+%$$" $(POWER_LOG)); \
+	passes=$$(grep -cE "^pass (workload|two_lane|idle) +[0-9.]+% of [a-z -]+, limit [0-9.]+%$$" $(POWER_LOG)); \
+	closing=$$(sed -n 's/^ratios: \([0-9][0-9]*\) failed$$/\1/p' $(POWER_LOG)); \
+	if [ "$$runs" -ne 3 ] || [ "$$closing" != "$$fails" ] || [ "$$parsed" -ne "$$fails" ] || \
+	   [ $$((passes + fails)) -ne 2 ]; then \
+	  echo "FAIL power ratios: the run ended with exit $$status and its log is incomplete ($$runs of 3 run figures, $$((passes + fails)) of 2 ratios, $$parsed of $$fails failures parsed, closing count '$$closing')"; \
+	  exit 1; \
+	fi; \
+	if [ $$status -eq 0 ] && [ $$fails -eq 0 ]; then \
+	  exit 0; \
+	elif [ $$status -eq 1 ] && [ $$fails -ge 1 ]; then \
 	  open=1; \
-	  for run in $$(sed -n 's/^FAIL \([a-z_]*\) .*/\1/p' $(CHECKS_DIR)/power/power.log); do \
+	  for run in $$(sed -n 's/^FAIL \([a-z_]*\) .*/\1/p' $(POWER_LOG)); do \
 	    grep -q "^$(LEVEL)-power-$$run " signoff/pending 2>/dev/null || open=0; \
 	  done; \
 	  if [ $$open -eq 1 ]; then \
 	    echo "OPEN every failed ratio is listed in signoff/pending:"; \
 	    grep "^$(LEVEL)-power-" signoff/pending; \
-	    status=0; \
+	    exit 0; \
 	  fi; \
-	fi; \
-	exit $$status
+	  echo "FAIL power ratios: a failed ratio is not listed in signoff/pending"; \
+	  exit 1; \
+	else \
+	  echo "FAIL power ratios: exit $$status with $$fails failed ratios"; \
+	  exit 1; \
+	fi
 
 clock-report:
 	mkdir -p $(CHECKS_DIR)/clock

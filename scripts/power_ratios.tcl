@@ -94,6 +94,8 @@ if {$four_lane eq ""} {
   ratio two_lane [dict get $power two_lane] $workload "two-lane workload" ""
   ratio idle [dict get $power idle] $four_lane "four-lane workload" ""
 }
+# The last line: the recipe counts a ratio as failed, or the run as complete, only with it.
+puts "ratios: $faults failed"
 if {$faults} {
   exit 1
 }
