@@ -4,6 +4,7 @@
     "rtl/rfc_clock_gate.sv",
     "rtl/rfc_sync.sv",
     "rtl/rfc_reset_sync.sv",
+    "rtl/rfc_port_release.sv",
     "rtl/rfc_sram.sv",
     "rtl/rfc_coef_rom.sv",
     "rtl/rfc_rot_dir.sv",

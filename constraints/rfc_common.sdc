@@ -69,14 +69,17 @@ set_output_delay {*}$cfg_timing -min 0 [get_ports {scan_out[15]}]
 set reset_ports [get_ports {rst_core_n rst_cfg_n}]
 set reset_sync_clears [all_registers -async_pins]
 if {$reset_bypass} {
-  # With test_mode high the reset pins bypass rfc_reset_sync and drive the logic as timed inputs.
+  # With test_mode high the reset pins bypass the synchronizers and the port flop, and drive the
+  # logic as timed inputs.
   set_input_delay {*}$core_timing -max $south_delay [get_ports rst_core_n]
   set_input_delay {*}$core_timing -min 0 [get_ports rst_core_n]
   set_input_delay {*}$cfg_timing -max $north_delay [get_ports rst_cfg_n]
   set_input_delay {*}$cfg_timing -min 0 [get_ports rst_cfg_n]
 } else {
-  # The reset pins are asynchronous and end at the clear pins of rfc_reset_sync, the only
-  # asynchronous pins in the block. One core period bounds their skew between the two flops.
+  # The reset pins are asynchronous and end at the clear pins of the synchronizers and of the
+  # core's port flop, the only asynchronous pins in the block. One core period bounds each
+  # wire. The port flop's D, the core synchronizer's second stage, is low whenever the pin
+  # releases, so the skew of its clear against the synchronizer's changes nothing.
   set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports -to $reset_sync_clears
   if {[info exists reset_removal] && $reset_removal} {
     # Layout times the reset pins as scan shift does, arriving at the mean clock edge, so

@@ -177,7 +177,7 @@ Clocks and resets
    * - ``rst_core_n``
      - asynchronous, active low
      - timed input
-     - released through a synchronizer on ``clk_core``
+     - released through one synchronizer on ``clk_core``; the handshake ports open one edge after the logic
    * - ``rst_cfg_n``
      - asynchronous, active low
      - timed input
@@ -205,7 +205,7 @@ The block has full scan in sixteen chains, ``scan_in[i]`` to ``scan_out[i]``. ``
 
 - The chains are stitched by location after global placement and reordered by clock leaf after the clock tree, so their lengths and order move a little with every layout. ``rfc_top_scan.txt`` among the views gives each chain's length, inversion and flop order for the delivered netlist.
 - Every flop is an SDFH, which has only a QN output, so each flop inverts. A chain of odd length returns its input inverted.
-- The flops of the reset synchronizers and the SRAMs are not on the chains.
+- The flops of the reset synchronizers, the core's port flop and the SRAMs are not on the chains.
 - ``scan_en`` is a single port that feeds a buffer tree inside the block.
 
 Timing assumptions

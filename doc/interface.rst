@@ -115,7 +115,7 @@ A tap transfers in each ``clk_core`` cycle in which ``cor_valid`` and ``cor_read
 - it is tap 0 of a fragment k >= 1 of the running session and the combining pass of fragment k-1 has not started yet (pacing);
 - it is tap 0 of a fragment 0 and the block is not idle (an earlier pass still writing back, the previous CIR still streaming, or the previous report not yet accepted).
 
-Once a waiting first tap has left the buffer, ``cor_ready`` rises and stays high for the rest of the fragment while the correlator keeps ``cor_valid`` high. ``cor_ready`` is low while the core reset is asserted and until its synchronizer releases.
+Once a waiting first tap has left the buffer, ``cor_ready`` rises and stays high for the rest of the fragment while the correlator keeps ``cor_valid`` high. ``cor_ready`` is low while the core reset is asserted and until one ``clk_core`` edge after the logic has left it (Resets). The block takes a beat only in a cycle in which it transfers.
 
 A beat with ``cor_first`` high always starts a new fragment. If the previous fragment had fewer than 512 taps, it is discarded and its session becomes invalid, and ``FRAME`` is set when that next first tap is accepted. That first tap then also sets ``ORDER`` unless it is a fragment 0, since no other number is expected in an invalid session. Beats with ``cor_first`` low that follow a reset or a complete fragment are accepted and discarded, and also set ``FRAME``. They leave the session as it was. A fragment whose number is not the one expected (k = 0, or the number after the last one accepted, below N) is accepted, discarded and sets ``ORDER``, and its session becomes invalid until the next fragment 0. A fragment with k >= 1 that arrives when no session is open, after a reset or after a complete session, therefore sets ``ORDER``. A session whose last fragment has been taken in whole still streams its CIR and gives its report. A fragment 0 always starts a new session, abandoning one that is incomplete. An invalid or abandoned session streams no CIR and gives no report.
 
@@ -274,7 +274,7 @@ Collisions and ordering
 Resets
 ------
 
-- A core reset (``rst_core_n`` low) clears every core register to its reset value, abandons any session, and drops ``cor_ready``, ``cir_valid`` and ``fp_valid`` at once. The SRAM contents are kept but are no longer valid. A register access that the host side still holds is taken again by the core once it leaves reset, because the request level stays up and the payload is held.
+- A core reset (``rst_core_n`` low) clears every core register to its reset value, abandons any session, and drops ``cor_ready``, ``cir_valid`` and ``fp_valid`` at once. One synchronizer releases it: the logic leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises, and the three ports open at the third, so no port opens while the logic behind it is held. The SRAM contents are kept but are no longer valid. A register access that the host side still holds is taken again by the core once it leaves reset, because the request level stays up and the payload is held.
 - A register write whose handshake overlaps a core reset ends as its ``cfg_ack`` shows. If ``cfg_ack`` rises before ``rst_core_n`` rises again, the register holds its reset value after the reset. If it rises later, the register holds the written value. An acknowledge during the reset comes only from a write that the core carried out before the reset began, which the reset then clears. A write that the core had not yet carried out is taken again after the reset and acknowledged then. Which case a write meets depends on the phase of the two clocks.
 - A read acknowledged during the core reset returns the value from before it, and a read taken again after the reset returns the value after it.
 - A ``clk_cfg`` reset (``rst_cfg_n`` low) drops ``cfg_ack`` at once and withdraws the request level. If the core had already seen the request, it completes the access with the held payload and then lowers its acknowledge. The core function is not disturbed. A request that the host still holds when the reset ends is issued again, so an access that the core had already completed is done twice.

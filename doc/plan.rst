@@ -540,7 +540,7 @@ The two clocks are asynchronous. The register crossing is a request level and an
 
 The crossing is the only path between the clocks. The payload (write flag, address and write data) is loaded in the same clk_cfg edge that raises ``req_level``, and the core samples it only in the cycle after its synchronizer shows the request, at least two clk_core edges later. ``rdata_hold`` is loaded in the access cycle, one cycle before ``ack_level`` rises, and the host side samples it only once its own synchronizer shows the acknowledge. A bound of 943 ps in both directions (set_max_delay with -ignore_clock_latency) therefore settles every payload bit before the level that qualifies it can be seen, and hold is cut because the receiver only samples held values.
 
-Each reset asserts at once in ``rfc_reset_sync`` and releases on the second edge of its own clock. Logic behind it acts on the synchronized reset synchronously. While a domain is in reset its ports accept nothing: ``cor_ready``, ``cir_valid``, ``fp_valid`` and ``cfg_ack`` are low. The minimum length of either reset is 16 clk_cfg cycles (64 ns), which covers its synchronizer and the other side's handshake synchronizer.
+Each reset asserts at once in ``rfc_reset_sync`` and releases on the second edge of its own clock. Logic behind it acts on the synchronized reset synchronously. The core reset has one synchronizer. ``rfc_port_release`` takes its second stage through one more clk_core flop, which the pin clears at once, and that flop alone gates ``cor_ready``, ``cir_valid`` and ``fp_valid``, away from the reset tree. The core's ports therefore open one edge after its logic in every release, whichever edge the first stage resolves on. The flop's D is low whenever the pin releases, so it needs no synchronizer of its own. The input buffer takes a beat only when the beat transfers (valid and ``cor_ready`` both high), and no east unit can hold a valid beat in the cycle after the release, so no beat is taken or given that did not transfer. The register port has one reset and one synchronizer, which gates ``cfg_ack`` and clears the port's logic on the same edge. While a domain is in reset its ports accept nothing: ``cor_ready``, ``cir_valid``, ``fp_valid`` and ``cfg_ack`` are low. The minimum length of either reset is 16 clk_cfg cycles (64 ns), which covers its synchronizer and the other side's handshake synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +548,7 @@ Each reset asserts at once in ``rfc_reset_sync`` and releases on the second edge
    * - reset
      - effect
    * - ``rst_core_n`` alone
-     - Every core flop takes its reset value at the next clk_core edge, and the session is abandoned. ``cor_ready``, ``cir_valid`` and ``fp_valid`` fall at once, because they are ANDed with a reset copy of their own. The SRAMs keep their contents, which are no longer valid. ``ack_level`` is cleared, so a register access that the host side still holds is taken again after the release.
+     - Every core flop takes its reset value at the next clk_core edge, and the session is abandoned. ``cor_ready``, ``cir_valid`` and ``fp_valid`` fall at once, because they are ANDed with the port flop, which the pin clears. The SRAMs keep their contents, which are no longer valid. ``ack_level`` is cleared, so a register access that the host side still holds is taken again after the release.
    * - ``rst_cfg_n`` alone
      - ``cfg_ack`` falls at once and ``req_level`` at the next clk_cfg edge. The held payload stays, so the core completes an access that it has already taken and then drops ``ack_level``. After the release the host side issues no request for two edges, until its acknowledge synchronizer shows the core's real level.
    * - both
@@ -580,7 +580,7 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are high, both clocks run at 10 
 
 Layout times the functional clocks with both test inputs free, so that the scan paths from flop to flop get hold repair as well. In ``func`` the reset pins are bounded to the synchronizers' clear pins by set_max_delay of 943 ps, and removal is not checked there because the synchronizer releases on its own clock. In ``shift`` the reset pins drive the logic directly and are timed as inputs. The layout constraints time the reset pins as ``shift`` does, arriving at the mean clock edge, so that hold repair also meets removal at the synchronizer clears.
 
-The test-mode bypass in ``rfc_reset_sync`` is built from a kit inverter and AO22 cell inside the wrapper. Synthesis had mapped the written mux to an OA222 with a redundant consensus term, which kept a path from the reset pin through the cell with ``test_mode`` low, and the crossing check of the sign-off failed on it.
+The test-mode bypass in ``rfc_reset_sync`` and ``rfc_port_release`` is built from a kit inverter and AO22 cell inside the wrapper. Synthesis had mapped the written mux to an OA222 with a redundant consensus term, which kept a path from the reset pin through the cell with ``test_mode`` low, and the crossing check of the sign-off failed on it.
 
 Clock gating
 ------------
@@ -629,7 +629,7 @@ The gating check (``scripts/gated_flops.tcl``) traces each flop's clock back to 
 Scan
 ----
 
-Synthesis maps every flop to a DFFHQN of its scan-ready kind, and layout swaps each one for the SDFH of the same drive and threshold after the floorplan (``flow/scan_swap.tcl``). The asynchronous-clear flops of the reset synchronizers have no scan twin and stay off the chains. After global placement ``flow/scan_stitch.tcl`` stitches sixteen chains by location:
+Synthesis maps every flop to a DFFHQN of its scan-ready kind, and layout swaps each one for the SDFH of the same drive and threshold after the floorplan (``flow/scan_swap.tcl``). The asynchronous-clear flops of the reset synchronizers and the core's port flop have no scan twin and stay off the chains. After global placement ``flow/scan_stitch.tcl`` stitches sixteen chains by location:
 
 - chains 0 to 14 take the clk_core flops in columns from west to east, split evenly, and each runs north up the west half of its column and back down the east half, so that both of its ends lie near the scan pins on the south edge;
 - chain 15 takes the clk_cfg flops alone, so no chain crosses between the clocks and no lockup latch is needed;

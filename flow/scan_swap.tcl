@@ -1,7 +1,7 @@
 # SCAN FLOP SWAP
 # Every DFFHQN becomes the SDFH of the same drive and threshold. Both store the inverse of D
-# on QN, so the function is unchanged. The asynchronous-clear flops of rfc_reset_sync have no
-# scan twin and stay off the chains.
+# on QN, so the function is unchanged. The asynchronous-clear flops of rfc_reset_sync and
+# rfc_port_release have no scan twin and stay off the chains.
 
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]

@@ -2,6 +2,7 @@
 module rfc_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_open,     // low until one edge after rst_n releases
   input  logic         test_en,
 
   // CORRELATOR BUS
@@ -61,8 +62,9 @@ module rfc_ingest (
   logic [7:0] cfg_frag_count;
 
   // INPUT BUFFER
-  // Every west input lands in a flop and cor_ready is a flop, because the west budgets leave no time
-  // for logic between the bus and the block. A first tap that must wait is held here.
+  // Every west input lands in a flop and cor_ready comes from flops alone, because the west
+  // budgets leave no time for logic between the bus and the block. A first tap that must wait is
+  // held here.
   logic         beat_valid;
   logic         beat_ready;
   logic [127:0] beat_data;
@@ -93,6 +95,7 @@ module rfc_ingest (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_en   (test_en),
+    .in_open   (port_open),
     .in_valid  (cor_valid),
     .in_ready  (buffer_ready),
     .in_data   ({cor_drift, cor_phase, cor_frag, cor_first, cor_data}),

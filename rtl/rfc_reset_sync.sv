@@ -3,7 +3,8 @@ module rfc_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic sync_n     // the second stage, without the test bypass
 );
 
   logic stage1;
@@ -18,6 +19,8 @@ module rfc_reset_sync (
       stage2 <= stage1;
     end
   end
+
+  assign sync_n = stage2;
 
   // TEST BYPASS
   // Scan test drives the reset pin directly, so the chains see a controllable reset. The

@@ -1,10 +1,12 @@
-// Two-entry input buffer whose ready is a flop, so no logic lies between a bus and its ready.
+// Two-entry input buffer whose ready is formed from two flops, so no logic from the bus lies
+// before its ready. It takes a beat only when the beat transfers: valid and ready both high.
 module rfc_skid_buffer #(
   parameter int WIDTH = 169
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_en,
+  input  logic             in_open,     // the port may show ready
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -23,9 +25,9 @@ module rfc_skid_buffer #(
   logic             load_head;
   logic             load_skid;
 
-  assign in_ready  = ~skid_valid;
+  assign in_ready  = ~skid_valid & in_open;
   assign out_valid = head_valid;
-  assign push      = in_valid & ~skid_valid;
+  assign push      = in_valid & in_ready;
   assign pop       = head_valid & out_ready;
   assign load_head = (push & (~head_valid | pop)) | (pop & skid_valid);
   assign load_skid = push & head_valid & ~pop;

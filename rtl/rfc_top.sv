@@ -60,32 +60,36 @@ module rfc_top #(
   end
 
   // RESETS
+  // One synchronizer releases the core reset. The logic leaves reset on its second edge, and the
+  // handshake ports open one edge later from a flop that follows it, so the two never release in
+  // the other order. The port flop drives only the port gating, away from the reset tree.
   logic rst_n;
+  logic rst_core_sync_n;
+  logic port_rst_n;
   logic rst_cfg_sync_n;
 
   rfc_reset_sync u_rst_core (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
-    .rst_n     (rst_n)
+    .rst_n     (rst_n),
+    .sync_n    (rst_core_sync_n)
   );
 
-  // The handshake outputs take their own copy of the reset, so the port gating is not behind the
-  // buffer tree of a reset that reaches every flop.
-  logic port_rst_n;
-
-  rfc_reset_sync u_rst_port (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_n     (port_rst_n)
+  rfc_port_release u_port_release (
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .test_mode  (test_mode),
+    .sync_n     (rst_core_sync_n),
+    .port_rst_n (port_rst_n)
   );
 
   rfc_reset_sync u_rst_cfg (
     .clk       (clk_cfg),
     .rst_in_n  (rst_cfg_n),
     .test_mode (test_mode),
-    .rst_n     (rst_cfg_sync_n)
+    .rst_n     (rst_cfg_sync_n),
+    .sync_n    ()
   );
 
   // SCAN
@@ -205,14 +209,14 @@ module rfc_top #(
   logic [15:0]  frag_drift;
   logic         frag_final;
   logic         session_open;
-  logic         cor_ready_ingest;
 
   rfc_ingest u_ingest (
     .clk               (clk_core),
     .rst_n             (rst_n),
     .test_en           (scan_en),
+    .port_open         (port_rst_n),
     .cor_valid         (cor_valid),
-    .cor_ready         (cor_ready_ingest),
+    .cor_ready         (cor_ready),
     .cor_data          (cor_data),
     .cor_first         (cor_first),
     .cor_frag          (cor_frag),
@@ -253,8 +257,6 @@ module rfc_top #(
     .set_order         (set_order),
     .set_frame         (set_frame)
   );
-
-  assign cor_ready = cor_ready_ingest & port_rst_n;
 
   // SEQUENCER
   logic               est_start;

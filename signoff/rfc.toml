@@ -46,9 +46,9 @@ reason = "test_mode takes the reset synchronizers out in scan, so the reset pins
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_port.stage1", "u_rst_port.stage2"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2", "u_port_release.port_q"]
 modes = ["func"]
-reason = "the core reset asserts at once and releases through two flops of clk_core"
+reason = "the core reset asserts at once and releases through two flops of clk_core, and the port flop, cleared by the same pin, follows the second of them"
 
 [[crossing]]
 scheme = "reset"

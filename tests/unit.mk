@@ -6,9 +6,9 @@ UNIT_ICG   := tests/unit/ICGx1_ASAP7_75t_R.sv
 UNIT_CELLS := tests/unit/AO22x1_ASAP7_75t_R.sv tests/unit/INVx1_ASAP7_75t_R.sv
 UNIT_RAM   := tb/models/fakeram_256x128.sv
 
-.PHONY: unit unit-lane unit-est unit-fp unit-output unit-regport
+.PHONY: unit unit-lane unit-est unit-fp unit-output unit-regport unit-reset
 
-unit: unit-lane unit-est unit-fp unit-output unit-regport
+unit: unit-lane unit-est unit-fp unit-output unit-regport unit-reset
 
 unit-lane:
 	mkdir -p $(UNIT_DIR)/lane
@@ -47,3 +47,15 @@ unit-regport:
 	  rtl/rfc_cfg_port.sv rtl/rfc_regs.sv rtl/rfc_sync.sv rtl/rfc_reset_sync.sv rtl/rfc_clock_gate.sv $(UNIT_ICG) $(UNIT_CELLS) > $(UNIT_DIR)/regport/build.log
 	$(UNIT_DIR)/regport/obj/Vrfc_regport_tb > $(UNIT_DIR)/regport/run.log 2>&1 || (tail -5 $(UNIT_DIR)/regport/run.log; exit 1)
 	grep -E "^PASS" $(UNIT_DIR)/regport/run.log
+
+# The whole four-lane top with its SRAM and cell models: a fragment 0 held on the bus through a
+# core reset, with each flop of the release made to resolve one edge late in turn.
+UNIT_TOP_RTL = $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
+
+unit-reset:
+	mkdir -p $(UNIT_DIR)/reset
+	$(UNIT_VL) --timescale 1ns/1ps --top-module rfc_reset_release_tb -Mdir $(UNIT_DIR)/reset/obj $(UNIT_RESET_DEFINES) \
+	  tests/unit/rfc_reset_release_tb.sv $(UNIT_TOP_RTL) $(UNIT_RAM) $(UNIT_ICG) $(UNIT_CELLS) > $(UNIT_DIR)/reset/build.log
+	$(UNIT_DIR)/reset/obj/Vrfc_reset_release_tb > $(UNIT_DIR)/reset/run.log 2>&1 || (tail -5 $(UNIT_DIR)/reset/run.log; exit 1)
+	grep -E "^(ok|FAIL) case" $(UNIT_DIR)/reset/run.log
+	grep -E "^PASS" $(UNIT_DIR)/reset/run.log

@@ -61,14 +61,16 @@ module rfc_regport_tb;
     .clk       (clk_cfg),
     .rst_in_n  (rst_cfg_pin_n),
     .test_mode (1'b0),
-    .rst_n     (rst_cfg_n)
+    .rst_n     (rst_cfg_n),
+    .sync_n    ()
   );
 
   rfc_reset_sync u_reset_core (
     .clk       (clk_core),
     .rst_in_n  (rst_core_pin_n),
     .test_mode (1'b0),
-    .rst_n     (rst_core_n)
+    .rst_n     (rst_core_n),
+    .sync_n    ()
   );
 
   // DUT
