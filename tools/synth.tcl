@@ -14,7 +14,8 @@ foreach vt {L R SL} {
 read_liberty $lib_dir/fakeram_256x128.lib
 
 # Only DFFHQN flops may remain, so that the scan swap finds a twin for every one. The
-# asynchronous-clear flop stays for rfc_reset_sync, which is off the chains.
+# asynchronous-clear flop stays for rfc_reset_sync and rfc_port_release, which are off the
+# chains.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHLx* DLLx*}
 
 # DESIGN
