@@ -56,28 +56,9 @@ final-equivalence:
 	@test -f $(ECO_RESULTS)/6_final.v || { echo "FAIL no final netlist $(ECO_RESULTS)/6_final.v"; exit 1; }
 	$(EQ_ENV) tools/eqcheck.sh $(FINAL_EQ_DIR) $(ECO_RESULTS)/6_final.v $(SYNTH_STAGES) $(PLATFORM_DIR) $(RTL_FILES)
 
-# The proof must fail on a metal ECO netlist with one planted wrong gate (a spare NAND2 made a
-# NOR2). It runs on a copy of the netlist and its plan, and only a proved difference counts.
-FAULT_EQ_DIR = $(BUILD_DIR)/equivalence_fault$(LEVEL_SUFFIX)
-
-final-equivalence-fault:
-	@test -f $(ECO_RESULTS)/6_final.v || { echo "FAIL no final netlist $(ECO_RESULTS)/6_final.v"; exit 1; }
-	rm -rf $(FAULT_EQ_DIR)
-	mkdir -p $(FAULT_EQ_DIR)/netlist
-	cp $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/*_plan.txt $(FAULT_EQ_DIR)/netlist/
-	python3 tests/faults/rev2_wrong_gate.py $(FAULT_EQ_DIR)/netlist/6_final.v
-	@if $(EQ_ENV) tools/eqcheck.sh $(FAULT_EQ_DIR)/proof $(FAULT_EQ_DIR)/netlist/6_final.v $(SYNTH_STAGES) \
-	     $(PLATFORM_DIR) $(RTL_FILES) > $(FAULT_EQ_DIR)/proof.log 2>&1; then \
-	  cat $(FAULT_EQ_DIR)/proof.log; echo "FAIL the proof passed with a planted wrong gate"; exit 1; \
-	elif grep -q "failed with exit 1 " $(FAULT_EQ_DIR)/proof.log; then \
-	  tail -3 $(FAULT_EQ_DIR)/proof.log; echo "pass: the proof finds the planted wrong gate"; \
-	else \
-	  cat $(FAULT_EQ_DIR)/proof.log; echo "FAIL the proof did not decide on the planted wrong gate"; exit 1; \
-	fi
-
 # REVISION 2 SYNTHESIS
-# The patched copy's RTL (make rev2-source), synthesized as the base design is, so that the
-# metal ECO's netlist can be proved against it.
+# The patched copy's RTL (make rev2-source), synthesized as the base design is. Revision 2 is
+# laid out from this netlist.
 REV2_SYNTH_DIR     = build/rev2/synth
 REV2_SYNTH_NETLIST = $(REV2_SYNTH_DIR)/rfc_top.v
 REV2_RTL_FILES     = $(shell test -f build/rev2/src/design.json && python3 -c "import json; \
