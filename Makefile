@@ -71,7 +71,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* DHLx* DLLx*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
-  OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   DONT_USE_CELLS="$(DONT_USE)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 STAGE_DEF = env IN=$(1).odb OUT=$(1).def $(PNR) flow/write_def.tcl > $(1).def.log 2>&1
@@ -80,8 +80,11 @@ STAGE_DEF = env IN=$(1).odb OUT=$(1).def $(PNR) flow/write_def.tcl > $(1).def.lo
 
 synth: $(SYNTH_NETLIST)
 
-# A new netlist or constraint starts the layout again from its first step.
-$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+# A new netlist or constraint starts the layout again from its first step. LAYOUT_NETLIST names
+# another synthesized netlist of the same top, as revision 2 does.
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+
+$(RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	rm -rf $(RESULTS) $(foreach dir,logs reports objects,$(WORK_HOME)/$(dir)/asap7/$(LEVEL)/$(FLOW_VARIANT))
 	mkdir -p $(RESULTS)
 	cp $< $@
@@ -130,46 +133,39 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # ECO
 # Local fixes on the final database, in a variant of its own whose final report and GDS
 # are made as for the base.
-ECO_RESULTS := $(WORK_HOME)/results/asap7/$(LEVEL)/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/$(LEVEL)/$(ECO_VARIANT)
 
 $(ECO_RESULTS)/6_1_reset.odb: $(RESULTS)/6_final.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
 	  ECO_DB=$(RESULTS)/6_final.odb ECO_SDC=$(abspath $(SHIFT_SDC))
 
 # Setup and hold headroom on the extracted layout, for a later metal change.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_reset.odb flow/headroom.tcl $(ROUTED_REPAIR_TCL) $(SIGNOFF_TIMER_TCL)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/headroom.tcl) RUN_LOG_NAME_STEM=headroom \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/headroom.tcl) RUN_LOG_NAME_STEM=headroom \
 	  ECO_DB=$< HEADROOM_SDC=$(abspath $(FLOW_SDC))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# REVISION 2
+# Revision 2 of the four-lane block is the patched copy's RTL (eco/rev2.mk), synthesized as the
+# base design is and laid out in full with the four-lane flow (flow/rev2.mk), in variants of its
+# own. Its ECO stage writes the layout that is signed off to REV2_RESULTS.
+REV2_RESULTS := $(WORK_HOME)/results/asap7/rfc/rev2
+REV2_LAYOUT   = LEVEL=rfc FLOW_CONFIG=flow/rev2.mk FLOW_VARIANT=rev2_base ECO_VARIANT=rev2 LAYOUT_NETLIST=$(REV2_SYNTH_NETLIST)
 
 # METAL ECO
-# Revision 2 goes into the four-lane base layout on its spare cells and in metal alone. The
-# plan of gates comes from the logic difference in eco/rev2_logic.py, and the stage maps each
-# gate onto the nearest free spare of its function and reroutes the nets whose pins changed.
-REV2_RESULTS := $(WORK_HOME)/results/asap7/rfc/rev2
-
-$(REV2_RESULTS)/rev2_plan.txt: eco/rev2_logic.py
-	mkdir -p $(REV2_RESULTS)
-	python3 eco/rev2_logic.py $@
-
-$(REV2_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(REV2_RESULTS)/rev2_plan.txt flow/metal_eco.tcl
-	cp $(ECO_RESULTS)/6_final.sdc $(REV2_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=rev2 run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=metal_eco \
-	  ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(ECO_RESULTS)/6_final.sdc ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  ECO_PLAN=$(REV2_RESULTS)/rev2_plan.txt
-
-$(REV2_RESULTS)/6_final.gds: $(REV2_RESULTS)/6_1_fill.odb
-	cp $(REV2_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=rev2 do-6_report do-gds
-
-.PHONY: metal-eco
-metal-eco: $(REV2_RESULTS)/6_final.gds
-	$(call REPORT,6_final,6_final.sdc,FLOW_VARIANT=rev2 SPEF=$(REV2_RESULTS)/6_final.spef)
+# Release 1.5 built revision 2 into the routed four-lane layout on its spare cells and in metal
+# alone: eco/rev2_logic.py gives the plan of gates, flow/metal_eco.tcl maps each gate onto the
+# nearest free spare of its function and reroutes the nets whose pins changed,
+# scripts/metal_eco_report.* compare the two layouts, and tests/faults/rev2_wrong_gate.py
+# plants a wrong gate for the proof. The core reset mend changed every mask of the base, so
+# revision 2 is now laid out in full, and these scripts stay outside the build. They run at
+# commit 49e51f2 (release 1.6): make metal-eco, make metal-eco-report.
 
 # FUNCTIONAL ECO
 # flow/eco_plan.py and flow/eco_patch.tcl change the logic of named registers in a routed
@@ -198,7 +194,7 @@ final: $(RESULTS)/6_final.gds
 	$(call REPORT,6_final,6_final.sdc,SPEF=$(RESULTS)/6_final.spef)
 
 eco: $(ECO_RESULTS)/6_final.gds
-	$(call REPORT,6_final,6_final.sdc,FLOW_VARIANT=eco SPEF=$(ECO_RESULTS)/6_final.spef)
+	$(call REPORT,6_final,6_final.sdc,FLOW_VARIANT=$(ECO_VARIANT) SPEF=$(ECO_RESULTS)/6_final.spef)
 
 # Static IR drop of the placed design, with each SRAM at 1.5 mW and default activity elsewhere.
 ir: $(RESULTS)/3_6_place_repair_timing.odb
@@ -215,8 +211,8 @@ picture: $(ECO_RESULTS)/6_final.def
 include flow/views.mk
 
 # SIGN-OFF
-# The three levels are built to GDS with their ECO stages, two layouts at a time, and revision
-# 2 follows the four-lane layout. The four sign-off runs then share the cores, and the own
+# The three levels and revision 2 are built to GDS with their ECO stages, two layouts at a
+# time. The four sign-off runs then share the cores, and the own
 # checks follow, the four-lane level's first, since the two-lane power ratio reads its full
 # load. A failing sign-off still runs them. The target fails if a sign-off fails or an own
 # check fails that signoff/pending does not list, and build/signoff/summary.txt gives every
@@ -248,7 +244,8 @@ layout-rfc layout-rfc_lanes2 layout-rfc_fast: layout-%:
 	$(MAKE) --no-print-directory -j 1 LEVEL=$* NUM_CORES=$(LAYOUT_CORES) synth eco-layout > build/layout_$*.log 2>&1 || \
 	  { tail -30 build/layout_$*.log; exit 1; }
 
-layout-rev2: layout-rfc
+layout-rev2:
+	mkdir -p build
 	$(MAKE) --no-print-directory -j 1 LEVEL=rfc NUM_CORES=$(LAYOUT_CORES) rev2-layout > build/layout_rev2.log 2>&1 || \
 	  { tail -30 build/layout_rev2.log; exit 1; }
 
@@ -300,31 +297,23 @@ level-signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
 	fi; \
 	exit $$status
 
-# Revision 2 goes into the four-lane base layout by the metal ECO, and is signed off with its
-# own configuration. The own checks then run on the ECO layout in the patched copy, so that
-# they read its RTL and cases.
+# Revision 2 is laid out from its own netlist and signed off with its own configuration. The
+# own checks then run on its layout in the patched copy, so that they read its RTL and cases.
 REV2_CHECKS := $(abspath build/checks_rev2)
 
 .PHONY: rev2-layout rev2-own-checks rev2-signoff
 rev2-layout: rev2-source
-	$(MAKE) $(REV2_SYNTH_NETLIST) $(REV2_RESULTS)/6_final.gds
+	$(MAKE) $(REV2_SYNTH_NETLIST)
+	$(MAKE) $(REV2_LAYOUT) eco-layout
 
 rev2-own-checks:
 	@grep -q '^own-checks:' $(REV2_SRC)/scripts/checks.mk 2>/dev/null || \
 	  { echo "FAIL no own-checks target in $(REV2_SRC)/scripts/checks.mk"; exit 1; }
-	status=0; \
 	$(MAKE) -C $(REV2_SRC) own-checks OWN_NAME=rfc_rev2 RESULTS=$(REV2_RESULTS) ECO_RESULTS=$(REV2_RESULTS) \
-	  SYNTH_STAGES=$(abspath $(REV2_SYNTH_DIR)/stages) CHECKS_DIR=$(REV2_CHECKS) NUM_CORES=$(NUM_CORES) || status=1; \
-	if $(MAKE) -C $(REV2_SRC) final-equivalence-fault ECO_RESULTS=$(REV2_RESULTS) \
-	     SYNTH_STAGES=$(abspath $(REV2_SYNTH_DIR)/stages) NUM_CORES=$(NUM_CORES); then \
-	  echo "PASS own check rfc_rev2 final-equivalence-fault"; \
-	else \
-	  echo "FAIL own check rfc_rev2 final-equivalence-fault"; status=1; \
-	fi; \
-	exit $$status
+	  SYNTH_STAGES=$(abspath $(REV2_SYNTH_DIR)/stages) CHECKS_DIR=$(REV2_CHECKS) NUM_CORES=$(NUM_CORES)
 
-# Revision 2 alone, after the four-lane base layout.
-rev2-signoff: $(SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds
+# Revision 2 alone.
+rev2-signoff:
 	$(MAKE) rev2-layout
 	mkdir -p build/signoff
 	status=0; \
@@ -363,7 +352,7 @@ clean-layout:
 .PHONY: ci level-ci ci-levels model-tests
 
 model-tests:
-	RFC_MODEL=model/rfc_model.py python3 -m pytest -q -p no:cacheprovider tests/model tests/gain tests/eco
+	RFC_MODEL=model/rfc_model.py python3 -m pytest -q -p no:cacheprovider tests/model tests/gain
 
 ci: model-tests unit
 	$(MAKE) --no-print-directory rev2-source

@@ -944,10 +944,10 @@ Spare flops
 
 The clock pin of a spare flop is tied low with its other inputs. It then draws no clock power, puts no load on the tree, and needs no hold repair for a flop that holds nothing. The tied clock has these consequences for the checks:
 
-- Scan. ``flow/scan_stitch.tcl`` leaves the spare flops off the chains, since a tied clock cannot shift. A spare flop that an ECO uses keeps its scan pins tied low and stays off the chains as well. Revision 2 therefore leaves its 9 flops and the roughly 300 gates between them and the output register untested by scan, and the sticky bit reaches the scanned ``rdata_hold[11]`` unknown in a scan pattern, so that bit must be masked. A used flop has a real clock and could join a chain in metal (its SI and SE pins are free wires), which revision 2 does not do.
-- Gated flops. The gating check counts free spare flops apart, because they have no clock. A used spare counts again, and the flops of revision 2 count as ungated, since they hang on free-running leaves.
+- Scan. ``flow/scan_stitch.tcl`` leaves the spare flops off the chains, since a tied clock cannot shift. A spare flop that a metal ECO uses keeps its scan pins tied low and stays off the chains as well, and so do the gates between it and the scanned registers, whose capture from it must then be masked in the patterns. A used flop has a real clock and could join a chain in metal (its SI and SE pins are free wires).
+- Gated flops. The gating check counts free spare flops apart, because they have no clock. A used spare counts again, as ungated, since it hangs on a free-running leaf.
 - Equivalence. The equivalence check sees no state in an unused spare, which drives nothing and is not a register of the RTL.
-- Four-state reset. An unused spare flop sees no edge and holds X, which reaches no output because nothing reads it. A used spare flop has no reset pin. The sticky bit of revision 2 is cleared by logic from the core reset, and each component flag loads 0 within one cycle of the reset from ``cir_valid``, which the core reset clears.
+- Four-state reset. An unused spare flop sees no edge and holds X, which reaches no output because nothing reads it. A used spare flop has no reset pin, so a metal change clears its state by logic from the core reset.
 
 Metal ECO flow
 ~~~~~~~~~~~~~~
@@ -987,9 +987,9 @@ Revision 2 is the worked case of the largest class. It adds a sticky full-scale 
      - 0x01 (0x52460104)
      - 0x02 (0x52460204)
 
-The change is built in two stages of one cycle each. The first tests each of the eight 16-bit components of the output register for full scale, ANDs the result with ``cir_valid`` and registers it as a flag on a spare flop next to that component's bits, clocked from a free-running clk_core leaf. The second ORs the eight flags into the sticky bit, with its clear, on a ninth spare flop. The read data of ``STATUS`` bit 11 and ``ID`` bits 8 and 9 reach ``rdata_hold`` through new gates. The flag stage sets ``SATURATED`` one cycle later than a single stage would, so a write of one clears it only once two cycles have passed since the last full-scale word left the output register, as the interface specification states for revision 2.
+The change is built in two stages of one cycle each. The first tests each of the eight 16-bit components of the output register for full scale, ANDs the result with ``cir_valid`` and registers it as a flag. The second ORs the eight flags into the sticky bit, with its clear. The sticky bit takes the core reset as the other status bits do. The flags have no reset and load 0 within one cycle of it from ``cir_valid``, which the core reset clears. The read data of ``STATUS`` bit 11 and ``ID`` bits 8 and 9 reach ``rdata_hold`` through new gates. The flag stage sets ``SATURATED`` one cycle later than a single stage would, so a write of one clears it only once two cycles have passed since the last full-scale word left the output register, as the interface specification states for revision 2.
 
-We split the change because long wires between spread clusters cost about 100 ps a stage on x1 cells. A single stage of 12 gate levels missed the 943 ps period by over 500 ps on a first mapping. With a register between the test and the sticky bit, each stage stays within one cycle on spare gates and wires.
+We split the change for the metal change of release 1.5, which built it on the base layout's spare cells: long wires between spread clusters cost about 100 ps a stage on x1 cells, and a single stage of 12 gate levels missed the 943 ps period by over 500 ps on a first mapping. The core reset mend then changed every mask of the four-lane layout, so revision 2 is now laid out in full from its RTL with the four-lane flow (``make rev2-layout``). Its flops are ordinary scan flops on the chains, and its gates are synthesized, sized and placed like the rest. The metal ECO flow above, which built it on spares, runs at commit 49e51f2 and is outside the build.
 
 Hold and setup headroom
 ~~~~~~~~~~~~~~~~~~~~~~~

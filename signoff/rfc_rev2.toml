@@ -1,8 +1,8 @@
 include = "signoff/rfc.limits.toml"
 design = "build/rev2_design/design.json"
 
-# The design is the repository copy with the revision 2 patch (make rev2-source), and the
-# layout the release layout with the metal change.
+# The design is the repository copy with the revision 2 patch (make rev2-source), laid out
+# in full with the four-lane flow (make rev2-layout).
 [files]
 synth = "build/rev2/synth/rfc_top.v"
 def = "build/flow/orfs/results/asap7/rfc/rev2/6_final.def"
@@ -107,31 +107,3 @@ files = ["build/rev2/src/tb/rfc_tb.sv", "build/rev2/src/tb/rfc_gating_tb.sv"]
 defines = { RFC_CASE_DIR = '"build/rev2/src/tests/cases"' }
 timescale = "1ns/1ps"
 plusargs = ["+test=two_lane", "+test=mask_change"]
-
-# LAYOUT
-# The metal change starts from the release layout after its ECO stage. Cells, fill, pins and
-# outline stay as they are, and only the signal layers M1 to M7 and their vias V1 to V6 may
-# be rewired. The check holds the layers it is given unchanged, so it is given the supply
-# layers above them.
-[frozen]
-start = "build/flow/orfs/results/asap7/rfc/eco/6_final.def"
-keep = ["base_layers", "pins", "outline", "ports"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "metal-only ECO of revision 2 on the release 1.5 base layout: the signal layers M1 to M7 and their vias carry the change"
-
-# ECO BOUNDS
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0

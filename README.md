@@ -173,7 +173,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests (with the test of the revision 2 gate plan) and the unit testbenches, lays out the revision 2 copy and runs its model tests and bench case, then for each of the three levels, side by side on five cores each, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit bf9662e with an empty HOME and nothing else running it passed in 18 minutes (1,082 s). The model tests, unit benches and the revision 2 copy took the first 2 minutes, and the three levels the other 16, of which the sign-off's function checks took about 9 (mutants alone 8 to 9 minutes a level) and the layout through global placement with its checks the rest. On the machine that made the release 1.6 run, a clean clone of commit ea3ec7b with an empty HOME passed in 12 minutes (717 s): about 1.5 minutes before the three levels and 10.5 for them.
+It runs the reference model's tests and the unit testbenches (among them the reset-release bench of the whole four-lane top), lays out the revision 2 copy and runs its model tests and bench case, then for each of the three levels, side by side on five cores each, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit bf9662e with an empty HOME and nothing else running it passed in 18 minutes (1,082 s). The model tests, unit benches and the revision 2 copy took the first 2 minutes, and the three levels the other 16, of which the sign-off's function checks took about 9 (mutants alone 8 to 9 minutes a level) and the layout through global placement with its checks the rest. On the machine that made the release 1.6 run, a clean clone of commit ea3ec7b with an empty HOME passed in 12 minutes (717 s): about 1.5 minutes before the three levels and 10.5 for them.
 
 Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes), `LEVEL=rfc_lanes2` or `LEVEL=rfc_fast`; `make signoff` covers the three and revision 2.
 
@@ -186,8 +186,7 @@ Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes)
 | `make views` | the hand-off views of the level, named after its top: GDS, LEF, SS and FF Liberty, scan-inserted netlist with its chains, SPEF, SDC by mode, port budget comparison |
 | `make views-check` | reads the views back together and fails if any will not read or link, or if their slack strays from the sign-off's by more than 2 ps |
 | `make own-checks` | the project's own checks on the signed-off layout of the level |
-| `make metal-eco` | revision 2 on the four-lane base layout, by the metal-only ECO on spare cells |
-| `make metal-eco-report` | spares used and left, rerouted nets, added wire and slack before and after the metal ECO |
+| `make rev2-layout` | revision 2 of the four-lane block, from the patched copy's netlist, with the four-lane flow to its ECO stage |
 | `make signoff` | the three levels to GDS with their ECO stages and revision 2, the four sign-off runs side by side, the own checks of each and a summary of every verdict (`build/signoff/summary.txt`) |
 
 Each step restarts from the stage whose inputs changed. `build/` holds every result and is not committed.
@@ -207,7 +206,7 @@ The flow needs the machine's `signoff` command, which is the project's sign-off,
 | `tests/` | the model's tests, the unit testbenches and the generated cases |
 | `constraints/` | the SDC by mode |
 | `flow/` | the flow settings of each level (`config.mk`, `lanes2.mk`, `fast.mk`, shared `common.mk`) and the floorplan, spare cell, power grid, scan, clock tree, ECO and metal ECO scripts |
-| `eco/` | revision 2 as a patch of the RTL, model, testbench and interface specification, its make include, and its logic difference as a plan of spare gates |
+| `eco/` | revision 2 as a patch of the RTL, model, testbench and interface specification, its make include, and its logic difference as a plan of spare gates for the metal ECO of release 1.5 |
 | `scripts/` | the project's own checks: scan shift, four-state reset, SLVT share, clock gating, power ratios and breakdown, clock report, floorplan, view scripts |
 | `signoff/` | the locked limits and sign-off configuration of each level, and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
