@@ -54,3 +54,11 @@ fast_01_grt,2026-12-25,5_1_grt,-5.3,,-2.0,1,,,same layout at global routing; wor
 fast_01_first,2026-12-25,6_final,9.1,,11.0,0,0,10890.0,same layout signed off: SIGNOFF FAIL on the port buffer rule at rst_core_n; setup +9.1 ps on cor_valid into the head gate
 fast_01,2026-12-25,6_final,16.7,0.0,10.1,0,0,10882.7,second layout at seven threads with reset port buffers and 16 ps ECO setup margin; SIGNOFF PASS 29 with --record; own checks pass; full load 22.88 mW two-lane 56.2% idle 7.2%; 740 hold buffers; SLVT 9.3% LVT 28.1%
 release_1.6,2026-12-26,6_final,16.7,0.0,10.1,0,0,10882.7,clean checkout of 49e51f2 with --release in 78 min: SIGNOFF PASS rfc 30 rfc_lanes2 30 rfc_fast 30 rfc_rev2 31 record 24 of 24 each; every own check passes (two-lane workload ratio listed open); exit 0; base netlists and DEFs equal release 1.5 and the grade equal to fast_01
+checks_02,2026-12-26,6_final,,,,,,,power-ratio recipe fails a crashed killed or incomplete power run instead of printing it open; seen on a scratch copy with nine fake tool ends; mended check on the release 1.6 layouts: four lanes 56.3% 8.0% two lanes 63.0% open speed grade 56.2% 7.2% revision 2 56.3% 8.1%
+reset_01_rev2_metal,2026-12-26,6_final,-1899.5,,-1.2,0,,,revision 2 by the release 1.5 metal ECO on the new four-lane layout: setup -1.90 ns into spare flop c09; 208 pins over the slew limit on spare buffers; abandoned for a full layout
+reset_01_rev2_a,2026-12-26,6_final,,,,0,,,revision 2 laid out in full at six threads: timing met; sign-off port buffer rule failed at rst_core_n after the tree step's repair; reset inputs given a port buffer (flow/rev2.mk)
+reset_01,2026-12-26,6_final,23.1,0.0,10.4,0,0,10664.8,core reset mend on commit 158c376 at seven threads; rfc rfc_lanes2 rfc_fast pass every check but record; unit-reset fails on the previous RTL and passes; own checks pass on all four layouts
+signoff_07,2026-12-26,6_final,23.1,0.0,10.4,0,0,10664.8,clean checkout of bf7e514 make signoff --record in 71 min exit 0: SIGNOFF PASS 29 on rfc rfc_lanes2 rfc_fast rfc_rev2; record renewed; own checks pass; full load 19.93 mW two-lane run 56.1% idle 7.7%; mutants 26 of 30 with the gating top and 25 by the bench alone
+signoff_07_rev2,2026-12-26,6_final,30.0,0.0,10.6,0,0,10611.3,same run; revision 2 laid out in full SIGNOFF PASS 29; 11635 flops on 16 chains; full load 19.78 mW
+signoff_07_lanes2,2026-12-26,6_final,30.4,0.0,11.7,0,0,8884.0,same run; two lanes SIGNOFF PASS 29; full load 12.50 mW 62.7% open; clk_core 324 to 475 ps at SS
+signoff_07_fast,2026-12-26,6_final,16.2,0.0,10.8,0,0,10765.5,same run; speed grade SIGNOFF PASS 29; full load 22.84 mW two-lane run 56.6% idle 8.4%; SLVT 6.8%
