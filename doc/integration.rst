@@ -251,9 +251,9 @@ Standard-cell power comes from three gate-level runs of the top-level testbench 
 Sign-off state
 --------------
 
-The whole sign-off passed on the three layouts of release 1.5, the two base layouts and revision 2 of the four-lane block (run signoff_06), and the project's own checks (scan shift through every chain, the four-state and random-start reset runs, the SLVT share, the gated share, the spares, the power ratios, the clock report and the equivalence of the final netlist) passed on the same layouts. Open items, if any, stand in ``signoff/pending``. Note these margins:
+The whole sign-off passed on the four layouts of the core reset mend, the four-lane block at revisions 1 and 2, the two-lane build and the speed grade (run signoff_07), and the project's own checks (scan shift through every chain, the four-state and random-start reset runs, the SLVT share, the gated share, the spares, the power ratios, the clock report and the equivalence of the final netlist) passed on the same layouts. Open items stand in ``signoff/pending``. The sign-off's mutant check passed with the gating top, which the release bars leave out; by the bench alone it counts 25 of 30 against 26 (README, Open items). Note these margins:
 
-- the base layouts keep setup of at least +10 ps at SS and hold of at least +10 ps at FF for a later metal change (four lanes +16.2 and +10.3 ps, two lanes +24.4 and +11.1 ps), and revision 2 has +14.7 and +10.0 ps, so a chip-level change of the block's clock or of the input drivers must still be timed again with the views;
+- the four-lane layouts keep setup of at least +10 ps at SS and hold of at least +10 ps at FF (revision 1 +23.1 and +10.4 ps, revision 2 +30.0 and +10.6 ps, two lanes +30.4 and +11.7 ps, speed grade +16.2 and +10.8 ps), so a chip-level change of the block's clock or of the input drivers must still be timed again with the views;
 - static IR drop is fed over all the block's M9 straps, so the chip grid's own drop comes on top.
 
 Release 1.4 at the ports
@@ -294,22 +294,22 @@ The die is 236.882 x 148.861 um (35,262 um2) and the core is 1.08 to 235.764 um 
      - measured
    * - setup at SS, hold at FF and SS
      - at least 0
-     - setup +24.4 ps at SS, hold +11.1 ps at FF and +16.6 ps at SS (run signoff_06)
+     - setup +30.4 ps at SS, hold +11.7 ps at FF and +16.7 ps at SS (run signoff_07)
    * - full load (four antennas), standard cells
      - at most 60% of four-lane full load
-     - 12.47 mW, 63.0%, missed and listed in ``signoff/pending`` (runs signoff_06 and lanes2_02)
+     - 12.50 mW, 62.7%, missed and listed in ``signoff/pending`` (runs signoff_07 and lanes2_02)
    * - a session of antennas 0 and 1, standard cells
      - recorded
-     - 11.36 mW, 91.1% of its own full load (run signoff_06)
+     - 11.41 mW, 91.3% of its own full load (run signoff_07)
    * - idle, standard cells
      - at most 15% of its own full load
-     - 1.27 mW, 10.2%, and 6.4% of four-lane full load (run signoff_06)
+     - 1.08 mW, 8.6%, and 5.4% of four-lane full load (run signoff_07)
    * - whole block at the workload, SRAMs included
      - none
-     - 42.1 mW (run signoff_06)
+     - 42.1 mW (run signoff_07)
    * - static IR drop, per rail
      - at most 2%
-     - 0.52%, 3.6 mV (run signoff_06)
+     - 0.50%, 3.5 mV (run signoff_07)
 
 The lanes, the accumulators and the estimator run on clocks that are gated by their passes and runs, so the clock latency of their flops comes through one more gate than the shared units', as for the four-lane block's antenna branches. The chip's clock tree should be balanced to the two-lane views, not the four-lane ones.
 
@@ -324,27 +324,34 @@ Speed grade
 The grade differs for the chip in these points:
 
 - clk_core runs at 833 ps. The port budgets are the four-lane block's in absolute terms (west 380 ps, east 470 ps, north 1.8 ns on clk_cfg), so the chip's side of every port keeps its time and the block's side has 110 ps less. The register crossing is bounded by 833 ps.
-- The timing models are those of the grade's own layout, with other arcs, a clk_core latency of 303.6 to 409.4 ps at SS (mean 377.8 ps) over its flops and SRAM clock pins, and other reference registers (own clock report, run fast_01). The chip's clock tree must be balanced to the grade's views.
-- 28.1% of the cells are LVT and 9.3% SLVT, against 22.3% and 6.6%, and the cell area is 10,883 um2 against 10,546 um2.
-- Power at the workload is 60.9 mW with the SRAMs at 1.7 mW each (53.8 mW at 943 ps), and 22.88 mW for the standard cells at TT (19.80 mW), 1.156 times, of which 1.132 is the clock ratio. Two active lanes draw 56.2% and idle 7.2% of that. The static drop is 0.47%.
+- The timing models are those of the grade's own layout, with other arcs, a clk_core latency of 273.3 to 394.5 ps at SS (mean 371.9 ps) over its flops and SRAM clock pins, and other reference registers (own clock report, run signoff_07). The chip's clock tree must be balanced to the grade's views.
+- 30.4% of the cells are LVT and 6.8% SLVT, against 23.7% and 6.1%, and the cell area is 10,766 um2 against 10,665 um2 (run signoff_07).
+- Power at the workload is 61.0 mW with the SRAMs at 1.7 mW each (53.9 mW at 943 ps), and 22.84 mW for the standard cells at TT (19.93 mW), 1.146 times, of which 1.132 is the clock ratio. Two active lanes draw 56.6% and idle 8.4% of that. The static drop is 0.45% (run signoff_07).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - measured (run fast_01)
+     - measured (run signoff_07)
    * - setup at SS, hold at SS and FF, func and shift
      - setup at least +10 ps, hold at least +3 ps
-     - +16.7 ps, +13.9 and +10.1 ps
+     - +16.2 ps, +15.9 and +10.8 ps
    * - SLVT share, gated flops
      - at most 28%, at least 90%
-     - 9.3%, 98.0%
+     - 6.8%, 98.0%
    * - fragment period, report (four lanes)
      - at most 700, at most 850 cycles
      - 642, 559 cycles (as the four-lane block)
    * - static IR drop, per rail, SRAMs at 1.7 mW
      - at most 2%
-     - 0.47%, 3.3 mV
+     - 0.45%, 3.2 mV
 
 The views of the grade read back within 0.1 ps of its sign-off in both modes at SS and FF, with the same reference registers (run fast_01).
+
+Core reset release and revision 2 layout
+----------------------------------------
+
+The core reset has one synchronizer. The logic leaves reset at the second clk_core edge after ``rst_core_n`` rises, and ``cor_ready``, ``fp_valid`` and ``cir_valid`` open at the third, so the first transfer after a core reset comes one cycle later than in release 1.6, and a fragment that the correlator holds on the bus through the reset is taken whole. The minimum reset length, the reset constraints (``set_max_delay`` of one core period to every asynchronous clear pin, now also the port flop's) and the register port are unchanged.
+
+Every layout is new (run signoff_07), so the chip must take the views of these layouts. The four-lane block at revision 2 is laid out in full from its own netlist, not as a metal change of revision 1: its cells, placement, routing, timing models and scan chains are its own, while the outline, the pins and their sides, the supply straps and the spare clusters are those of the four-lane flow. Its flops are on the scan chains (11,635 flops on 16 chains), so ``rdata_hold[11]`` needs no masking in scan patterns. Own clock report, clk_core latency at SS over flops and SRAM clock pins: revision 1 286.1 to 446.8 ps (mean 412.6 ps), revision 2 254.6 to 383.5 ps (mean 361.8 ps), two lanes 323.9 to 475.3 ps (mean 420.3 ps), speed grade 273.3 to 394.5 ps (mean 371.9 ps).

@@ -1,10 +1,31 @@
 # Pika-RFC
 
-Pika-RFC is the ranging fragment combiner of an 802.15.4ab UWB transceiver. In multi-millisecond ranging it takes the partial channel impulse responses (512 complex taps for each of four antennas) that the correlator delivers for each fragment of a session, aligns every fragment to the running sum in delay and phase, accumulates the fragments in one SRAM per antenna, and then streams the combined CIR east and reports the first path. The main block, `rfc_top`, is one flat ASAP7 hard macro with four correction lanes, closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with eight 256x128 single-port SRAMs and about 60,800 synthesized cells. The same RTL also builds as `rfc_lanes2`, a smaller hard macro with two lanes that serve two antennas each, and as `rfc_fast`, a speed grade of the four-lane block at 833 ps (1.2 GHz) for the same place in the chip, both described below.
+Pika-RFC is the ranging fragment combiner of an 802.15.4ab UWB transceiver. In multi-millisecond ranging it takes the partial channel impulse responses (512 complex taps for each of four antennas) that the correlator delivers for each fragment of a session, aligns every fragment to the running sum in delay and phase, accumulates the fragments in one SRAM per antenna, and then streams the combined CIR east and reports the first path. The main block, `rfc_top`, is one flat ASAP7 hard macro with four correction lanes, closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with eight 256x128 single-port SRAMs and about 62,800 synthesized cells. The same RTL also builds as `rfc_lanes2`, a smaller hard macro with two lanes that serve two antennas each, and as `rfc_fast`, a speed grade of the four-lane block at 833 ps (1.2 GHz) for the same place in the chip, both described below.
 
 ![Routed layout with the spare cell clusters in white](doc/layout.png)
 
-The routed four-lane block is 247.4 x 155.5 um. The SRAMs stand in one row across the middle in face-to-face pairs, ingest sits in the west column, the output and detector in the east column, and the lanes in the strips above and below the row. The white boxes are the clusters of spare cells (run signoff_06).
+The routed four-lane block is 247.4 x 155.5 um. The SRAMs stand in one row across the middle in face-to-face pairs, ingest sits in the west column, the output and detector in the east column, and the lanes in the strips above and below the row. The white boxes are the clusters of spare cells (run signoff_07).
+
+## After release 1.6: core reset mend
+
+The core reset now has one release order. One synchronizer releases the logic on the second clk_core edge after `rst_core_n` rises, and a flop that follows it opens `cor_ready`, `fp_valid` and `cir_valid` one edge later, so no handshake port opens while the logic behind it is held. The input buffer takes a beat only when it transfers (valid and `cor_ready` both high). The unit bench `make unit-reset` holds a fragment 0 on the bus through a core reset and releases the pin 100 ps before an edge with each flop of the release one edge late in turn; it fails on the previous RTL and passes now (run reset_01). The mend is in the shared RTL, so the four-lane block, its revision 2, the two-lane build and the speed grade all carry it.
+
+Every mask of the four-lane layout changed with it, so revision 2 is no longer a metal-only change of that layout. It is laid out in full from the patched RTL with the four-lane flow (`make rev2-layout`), and its flops are on the scan chains. The scripts of the metal-only ECO of release 1.5 stay in the tree, outside the build and CI, and run at commit 49e51f2 (run reset_01). The own power-ratio check fails a power run that crashes, is killed or leaves an incomplete log, and counts a ratio as open only when the run's log is complete and the ratio is listed (run checks_02).
+
+**These layouts are not a release.** From a clean checkout of commit bf7e514 with `build/` empty and an empty HOME, `make signoff SIGNOFF_ARGS=--record` rebuilt the three levels and revision 2 from synthesis to GDS in 7 minutes, and the four sign-off runs gave SIGNOFF PASS (four lanes 29 passed, two lanes 29, speed grade 29, revision 2 29) with `runs/signoff.csv` renewed; every own check passed, the two-lane workload ratio as listed in `signoff/pending`, and the run ended with status 0 after 71 minutes (run signoff_07). The release bars were not run: by the sign-off's own count the bench alone catches 25 of the 30 mutants on every level, one short of the release bar, and the missing one changes no output (Open items).
+
+| figure | four lanes | revision 2 | two lanes | speed grade (833 ps) | bound |
+|---|---|---|---|---|---|
+| setup at SS, func; hold at FF and SS | +23.1; +10.4, +20.1 ps | +30.0; +10.6, +14.3 ps | +30.4; +11.7, +16.7 ps | +16.2; +10.8, +15.9 ps | setup at least +10 ps, hold at least +3 ps |
+| synthesized cells; cells (own count, free spares left out), SLVT share | 62,763; 68,084, 6.1% | 61,867; 67,321, 6.8% | 51,248; 56,643, 5.5% | 63,990; 68,793, 6.8% | SLVT at most 28% |
+| standard cells at full load, two-lane run, idle (TT) | 19.93 mW, 56.1%, 7.7% | 19.78 mW, 56.2%, 7.3% | 12.50 mW (62.7% of four lanes), 8.6% idle | 22.84 mW, 56.6%, 8.4% | two lanes at most 60%, idle at most 15% |
+| whole block at the workload, clock power, IR drop | 53.9, 3.53 mW, 0.54% | 53.8, 3.42 mW, 0.49% | 42.1, 2.29 mW, 0.50% | 61.0, 4.14 mW, 0.45% | IR at most 2% |
+| clk_core latency, skew, port skew at SS (sign-off) | 382.3, 57.6, 28.3 ps | 338.0, 51.6, 29.1 ps | 389.6, 77.6, 47.0 ps | 346.9, 41.2, 20.9 ps | |
+| clk_core insertion at SS, every flop and SRAM pin (own clock report) | 286 to 447 ps | 255 to 384 ps | 324 to 475 ps | 273 to 395 ps | aim 420 ps |
+| router and DRC violations, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean | none |
+| final DEF, sha256 | 304127e8… | bb1f2384… | 7988a7eb… | 81e21f40… | |
+
+The figures are those of run signoff_07, with the own checks' power and clock figures. Synthesis of the mended RTL maps the four-lane block to 62,763 cells (60,836 before) on another course of its layout estimate, and the speed grade to 63,990 (65,816).
 
 ## Release 1.6
 
@@ -136,35 +157,35 @@ The interpolator's coefficient rows 1, 2, 14 and 15 now sum to 64 in the design 
 
 ## Targets and results
 
-Every figure below names the run that produced it. The designs are flat, so the sign-off's own timing is their flat timing. The figures are those of the release 1.5 base layouts (run signoff_06, and runs lanes2_01 and lanes2_02 where named), and of the speed grade's layout (run fast_01). Revision 2 of the four-lane block is in the Release 1.5 table above.
+Every figure below names the run that produced it. The designs are flat, so the sign-off's own timing is their flat timing. The figures are those of the layouts of the core reset mend (run signoff_07), with the own checks run on them.
 
-| target (specification) | limit | four lanes | two lanes | speed grade (833 ps, run fast_01) |
-|---|---|---|---|---|
-| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +16.2 ps | +24.4 ps | +16.7 ps at 833 ps |
-| setup at SS, shift, 10 ns | >= 0 ps | +743 ps | +698 ps | +629 ps |
-| hold at FF and SS, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +10.3 ps at FF, +14.5 ps at SS | +11.1 ps at FF, +16.6 ps at SS | +10.1 ps at FF, +13.9 ps at SS |
-| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.47% | 0.52% | 0.47%, SRAMs at 1.7 mW |
-| SLVT cells | <= 28% | 6.6% of 66,301, spares left out | 5.8% of 54,002, spares left out | 9.3% of 70,758, spares left out |
-| flops behind clock gates | >= 90% | 98.0% | 98.3% | 98.0% |
-| idle standard-cell power | <= 15% of full load | 8.0% of its full load | 10.2% of its own full load | 7.2% of its own full load |
-| two active lanes, four-lane block | <= 60% of four-lane full load | 56.3% | | 56.2% of its own full load |
-| two-lane full load (four antennas, same workload case) | <= 60% of four-lane full load | | 12.47 mW, 63.0%, missed (lanes2_02) | |
-| first-path report after the final fragment's last tap | <= 850 cycles, 1,400 with two lanes | 373 (workload), 559 (worst bench case) | 909 (workload), 1,095 (worst bench case) | 373, 559 |
-| sustained fragment period | <= 700 cycles, 1,400 with two lanes | 642 | 1,178 | 642 |
-| synthesized cells | <= 100,000 and 98,000 | 60,836 | 48,743 (49,096 at freeze, lanes2_01) | 65,816 |
-| router and DRC violations, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| RTL line and branch coverage | >= 90% | 99.9%, 99.7% | 99.9%, 99.7% | 99.9%, 99.7% |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 90%, 90% | 90%, 90% | 90%, 90% |
-| die, utilization at the floorplan | 1.6:1, 54% | 247.4 x 155.5 um, 54% | 236.9 x 148.9 um, 54% | 247.4 x 155.5 um, the four-lane outline |
+| target (specification) | limit | four lanes | revision 2 | two lanes | speed grade (833 ps) |
+|---|---|---|---|---|---|
+| setup at SS, func, 943 ps with 28 ps uncertainty and 5% OCV | >= 0 ps | +23.1 ps | +30.0 ps | +30.4 ps | +16.2 ps at 833 ps |
+| setup at SS, shift, 10 ns | >= 0 ps | +722 ps | +738 ps | +718 ps | +588 ps |
+| hold at FF and SS, func and shift (8 ps uncertainty, 5% OCV) | >= 0 ps | +10.4 ps at FF, +20.1 ps at SS | +10.6, +14.3 ps | +11.7, +16.7 ps | +10.8, +15.9 ps |
+| static IR drop per rail, SRAMs at 1.5 mW | <= 2% | 0.54% | 0.49% | 0.50% | 0.45%, SRAMs at 1.7 mW |
+| SLVT cells (own count, spares left out) | <= 28% | 6.1% of 68,084 | 6.8% of 67,321 | 5.5% of 56,643 | 6.8% of 68,793 |
+| flops behind clock gates | >= 90% | 98.0% | 97.9% | 98.3% | 98.0% |
+| idle standard-cell power | <= 15% of full load | 7.7% | 7.3% | 8.6% of its own full load | 8.4% of its own full load |
+| two active lanes | <= 60% of four-lane full load | 56.1% | 56.2% | | 56.6% of its own full load |
+| two-lane full load (four antennas, same workload case) | <= 60% of four-lane full load | | | 12.50 mW, 62.7% of 19.93 mW, missed | |
+| first-path report after the final fragment's last tap | <= 850 cycles, 1,400 with two lanes | 373 (workload), 559 (worst bench case) | 373, 559 | 909, 1,095 | 373, 559 |
+| sustained fragment period | <= 700 cycles, 1,400 with two lanes | 642 | 642 | 1,178 | 642 |
+| synthesized cells | <= 100,000 and 98,000 | 62,763 | 61,867 | 51,248 | 63,990 |
+| router and DRC violations, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| RTL line and branch coverage | >= 90% | 99.9%, 99.7% | 99.9%, 99.7% | 99.9%, 99.7% | 99.9%, 99.7% |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 26, 18 (25 by the bench alone) | 26, 18 (25) | 26, 18 (25) | 26, 18 (25) |
+| die, utilization at the floorplan | 1.6:1, 54% | 247.4 x 155.5 um, 54% | the four-lane outline | 236.9 x 148.9 um, 54% | the four-lane outline |
 
-The four-lane block's idle figure is against the four-lane full load, as the specification asks. The two-lane build's idle is held against its own full load, which is stricter.
+The four-lane block's idle figure is against the four-lane full load, as the specification asks. The two-lane build's and the speed grade's are held against their own full load, which for the two-lane build is stricter.
 
 ## Open items
 
-- **Two-lane full load: 63.0% of the four-lane full load (12.47 mW against 19.80 mW), against 60%** (run signoff_06; 63.5% in release 1.4). Three attempts were made (run lanes2_02): branches open while busy (64.9%), lane 1 and accumulators 1 to 3 by pass (65.7%), and every lane, accumulator and the estimator by pass or run (63.2%). The work scales with the longer workload window by 0.586, and the trees above the stage gates of the shared units, the ungated flops and the fragment buffer's SRAM clocks run in every cycle. The item stands in `signoff/pending`, and the own power check prints it as open.
-- **Hold-buffer repeatability: 1,375 on the release 1.4 layout against 864 on a second four-lane placement, 37% apart against 20%** (run clock_tree_01). Release 1.5 has 1,465 on the four-lane base, 128 of them from the repair on the extracted layout, and the speed grade's layout 740 (run fast_01). The register copies between gates carry the spread, because the tree builder's branch offsets fall differently on each placement. The item stands in `signoff/pending`.
-- **Revision 2 and scan.** The 9 spare flops of revision 2 and about 300 gates between them and the output register are on no scan chain, and `rdata_hold[11]` captures an unknown from the sticky bit in a scan pattern, so that bit must be masked (design review, S5).
-- **Two-lane clk_core insertion: 342 to 425 ps at SS, against the aim of 420 ps** (own clock report, run signoff_06; 416 to 470 ps in release 1.4).
+- **Release bars: mutants caught by the bench alone, 25 of 30 against 26** (run signoff_07, every level). The sign-off passes with 26 of 30, because mutant 28 (antenna 3's output gate with its mask term stuck at one) is caught only by the gating top, which watches clock gates from inside and does not count at a release. The core reset mend added mutant 25 (`u_port_release.test_mode` stuck at 0 at the kit inverter's input), which changes no output: `port_q` is cleared by the pin, so `(test_mode & pin) | port_q` equals the bypass mux in every reachable state, but the sign-off's proof cuts kit cells out. The other three survivors of every level change no output either: 24 flips bit 11 of a value compared with -32768, which only bits 15 and above decide; 6 lets the pending final flag follow the fragment count between a fragment's end and its pass, which the pacing never lets change; 18 keeps lane 0's oldest window taps from loading in reset, and the window is refilled before use. No bench can catch them, and the design and the draw stay as they are, so these layouts cannot pass the release bars and are not a release.
+- **Two-lane full load: 62.7% of the four-lane full load (12.50 mW against 19.93 mW), against 60%** (run signoff_07; 63.0% in release 1.6, 63.5% in release 1.4). Three attempts were made (run lanes2_02): branches open while busy (64.9%), lane 1 and accumulators 1 to 3 by pass (65.7%), and every lane, accumulator and the estimator by pass or run (63.2%). The work scales with the longer workload window by 0.586, and the trees above the stage gates of the shared units, the ungated flops and the fragment buffer's SRAM clocks run in every cycle. The item stands in `signoff/pending`, and the own power check prints it as open.
+- **Hold-buffer repeatability: 1,375 on the release 1.4 layout against 864 on a second four-lane placement, 37% apart against 20%** (run clock_tree_01). Release 1.5 has 1,465 on the four-lane base, 128 of them from the repair on the extracted layout, and the speed grade's layout 740 (run fast_01). The register copies between gates carry the spread, because the tree builder's branch offsets fall differently on each placement. The item stands in `signoff/pending`; the layouts of run signoff_07 were not counted.
+- **clk_core insertion at SS against the aim of 420 ps: four lanes 286 to 447 ps, two lanes 324 to 475 ps** (own clock report, run signoff_07; 298 to 422 and 342 to 425 ps in release 1.6). Revision 2 (255 to 384 ps) and the speed grade (273 to 395 ps) meet it. The cause of the four-lane block's later branches was not looked into.
 - Static IR is fed over all M9 straps of each block; the chip's bump pitch is not modelled.
 
 ## Building and testing
