@@ -354,4 +354,4 @@ Core reset release and revision 2 layout
 
 The core reset has one synchronizer. The logic leaves reset at the second clk_core edge after ``rst_core_n`` rises, and ``cor_ready``, ``fp_valid`` and ``cir_valid`` open at the third, so the first transfer after a core reset comes one cycle later than in release 1.6, and a fragment that the correlator holds on the bus through the reset is taken whole. The minimum reset length, the reset constraints (``set_max_delay`` of one core period to every asynchronous clear pin, now also the port flop's) and the register port are unchanged.
 
-Every layout is new (run signoff_07), so the chip must take the views of these layouts. The four-lane block at revision 2 is laid out in full from its own netlist, not as a metal change of revision 1: its cells, placement, routing, timing models and scan chains are its own, while the outline, the pins and their sides, the supply straps and the spare clusters are those of the four-lane flow. Its flops are on the scan chains (11,635 flops on 16 chains), so ``rdata_hold[11]`` needs no masking in scan patterns. Own clock report, clk_core latency at SS over flops and SRAM clock pins: revision 1 286.1 to 446.8 ps (mean 412.6 ps), revision 2 254.6 to 383.5 ps (mean 361.8 ps), two lanes 323.9 to 475.3 ps (mean 420.3 ps), speed grade 273.3 to 394.5 ps (mean 371.9 ps).
+Every layout is new (run signoff_07), so the chip must take the views of these layouts. The four-lane block at revision 2 is laid out in full from its own netlist, not as a metal change of revision 1: its cells, placement, routing, timing models and scan chains are its own, while the outline, the pins and their sides, the supply straps and the spare clusters are those of the four-lane flow. Its flops are on the scan chains (11,635 flops on 16 chains), so ``rdata_hold[11]`` needs no masking in scan patterns. The views of all four layouts read back within 0.1 ps of their sign-off, in both modes at SS and FF (run signoff_07). Own clock report, clk_core latency at SS over flops and SRAM clock pins: revision 1 286.1 to 446.8 ps (mean 412.6 ps), revision 2 254.6 to 383.5 ps (mean 361.8 ps), two lanes 323.9 to 475.3 ps (mean 420.3 ps), speed grade 273.3 to 394.5 ps (mean 371.9 ps).
