@@ -12,7 +12,7 @@ The core reset now has one release order. One synchronizer releases the logic on
 
 Every mask of the four-lane layout changed with it, so revision 2 is no longer a metal-only change of that layout. It is laid out in full from the patched RTL with the four-lane flow (`make rev2-layout`), and its flops are on the scan chains. The scripts of the metal-only ECO of release 1.5 stay in the tree, outside the build and CI, and run at commit 49e51f2 (run reset_01). The own power-ratio check fails a power run that crashes, is killed or leaves an incomplete log, and counts a ratio as open only when the run's log is complete and the ratio is listed (run checks_02).
 
-**These layouts are not a release.** From a clean checkout of commit bf7e514 with `build/` empty and an empty HOME, `make signoff SIGNOFF_ARGS=--record` rebuilt the three levels and revision 2 from synthesis to GDS in 7 minutes, and the four sign-off runs gave SIGNOFF PASS (four lanes 29 passed, two lanes 29, speed grade 29, revision 2 29) with `runs/signoff.csv` renewed; every own check passed, the two-lane workload ratio as listed in `signoff/pending`, and the run ended with status 0 after 71 minutes (run signoff_07). The release bars were not run: by the sign-off's own count the bench alone catches 25 of the 30 mutants on every level, one short of the release bar, and the missing one changes no output (Open items).
+**These layouts are not a release.** From a clean checkout of commit bf7e514 with `build/` empty and an empty HOME, `make signoff SIGNOFF_ARGS=--record` rebuilt the three levels and revision 2 from synthesis to GDS in 7 minutes, and the four sign-off runs gave SIGNOFF PASS (four lanes 29 passed, two lanes 29, speed grade 29, revision 2 29) with `runs/signoff.csv` renewed; every own check passed, the two-lane workload ratio as listed in `signoff/pending`, and the run ended with status 0 after 71 minutes (run signoff_07). The views of all four layouts read back within 0.1 ps of their sign-off. The release bars were not run: by the sign-off's own count the bench alone catches 25 of the 30 mutants on every level, one short of the release bar, and the missing one changes no output (Open items).
 
 | figure | four lanes | revision 2 | two lanes | speed grade (833 ps) | bound |
 |---|---|---|---|---|---|
@@ -37,7 +37,7 @@ The speed grade's routed layout keeps the four-lane floorplan, SRAM row and spar
 
 The release also closes two open items of release 1.5. The own equivalence proof of revision 2 is conclusive: the spare flops of the gate plan take the names that synthesis of the patched RTL gives their registers, and the proof fails on a planted wrong gate. The hand-off views write the SDC of each mode for each corner, evaluated with that corner alone, and every level's views read back within 0.1 ps of the sign-off (run views_03). `make signoff` builds and signs off the four configurations, runs the own checks of each, writes a summary of every verdict after all have ended, and ends with status 0 when every item passes or stands in `signoff/pending`.
 
-**Release 1.6 is commit 49e51f2.** From a clean checkout with `build/` empty and an empty HOME, `make signoff SIGNOFF_ARGS=--release` rebuilt the three levels from synthesis to GDS and revision 2 by the metal ECO, and the four sign-off runs gave SIGNOFF PASS with the release bars and the record compared (four lanes 30 passed, two lanes 30, speed grade 30, revision 2 31). Every own check passed on each of the four layouts, the two-lane workload ratio as listed in `signoff/pending` (Open items), and the run ended with status 0 after 78 minutes (run release_1.6). The synthesized netlists and final DEFs of the three release 1.5 layouts equal release 1.5's, and the speed grade's equal those of run fast_01. Later commits change only documents and run records.
+**Release 1.6 is commit 49e51f2.** From a clean checkout with `build/` empty and an empty HOME, `make signoff SIGNOFF_ARGS=--release` rebuilt the three levels from synthesis to GDS and revision 2 by the metal ECO, and the four sign-off runs gave SIGNOFF PASS with the release bars and the record compared (four lanes 30 passed, two lanes 30, speed grade 30, revision 2 31). Every own check passed on each of the four layouts, the two-lane workload ratio as listed in `signoff/pending` (Open items), and the run ended with status 0 after 78 minutes (run release_1.6). The synthesized netlists and final DEFs of the three release 1.5 layouts equal release 1.5's, and the speed grade's equal those of run fast_01. The commits after it up to 8cc0f5d change only documents and run records.
 
 | figure | speed grade (833 ps) | four lanes (943 ps) | bound |
 |---|---|---|---|
@@ -194,7 +194,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests and the unit testbenches (among them the reset-release bench of the whole four-lane top), lays out the revision 2 copy and runs its model tests and bench case, then for each of the three levels, side by side on five cores each, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit bf9662e with an empty HOME and nothing else running it passed in 18 minutes (1,082 s). The model tests, unit benches and the revision 2 copy took the first 2 minutes, and the three levels the other 16, of which the sign-off's function checks took about 9 (mutants alone 8 to 9 minutes a level) and the layout through global placement with its checks the rest. On the machine that made the release 1.6 run, a clean clone of commit ea3ec7b with an empty HOME passed in 12 minutes (717 s): about 1.5 minutes before the three levels and 10.5 for them.
+It runs the reference model's tests and the unit testbenches (among them the reset-release bench of the whole four-lane top), lays out the revision 2 copy and runs its model tests and bench case, then for each of the three levels, side by side on five cores each, the sign-off's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), the layout through global placement with its constraint checks, the equivalence check of that netlist against the RTL, the early sign-off on the placed DEF, and the floorplan and scan check on the legalized placement. On a clean clone of commit bf9662e with an empty HOME and nothing else running it passed in 18 minutes (1,082 s). The model tests, unit benches and the revision 2 copy took the first 2 minutes, and the three levels the other 16, of which the sign-off's function checks took about 9 (mutants alone 8 to 9 minutes a level) and the layout through global placement with its checks the rest. On the machine that made the release 1.6 run, a clean clone of commit ea3ec7b with an empty HOME passed in 12 minutes (717 s): about 1.5 minutes before the three levels and 10.5 for them. A clean clone of commit 09c307c, with the reset-release bench, passed in 11 minutes (666 s) on the machine of run signoff_07.
 
 Every target works on one level, chosen by `LEVEL=rfc` (the default, four lanes), `LEVEL=rfc_lanes2` or `LEVEL=rfc_fast`; `make signoff` covers the three and revision 2.
 
